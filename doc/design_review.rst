@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a fault
+that a case showed, with its fix and the test or run that covers it. Rows R1 to
+R11 come from the first round, rows C1 to C5 from a second round held once the
+first RTL was being written. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Group 1 detects symbol t-1 near cycle 143 of period t. Its 16 lag MACs into group 2 at t-2 queue behind about 108 others and land after group 2 has read its residuals.
+     - high
+     - Scoreboard by group and symbol. A solve starts only when no task into its residuals is pending. The back-lag tasks into the next group go first.
+     - bit-exact scoreboard in every bench run, an assertion in ``gsic_sched`` that no solve starts with a task pending, mutants
+   * - R2
+     - Counting only 288 MACs a symbol leaves out each group's forward lag into its own users at s+1, and shows one lane fitting SF16.
+     - high
+     - 352 MACs a symbol, 176 cycles on two lanes. One lane fits only SF32.
+     - model includes every term, bit-exact comparison, ``cycles_per_symbol`` of the workload run
+   * - R3
+     - Group 0's forward-lag term into symbol t+1 is written before the input writes t+1, and the input overwrites it when the inputs are paced.
+     - high
+     - Group 0's forward-lag tasks are held until symbol t+1 has been written on both inputs. The input never writes a ring slot before its symbol is retired.
+     - paced run (one symbol every 329 cycles), bit-exact
+   * - R4
+     - Counted from final residuals, group 0's turnaround can be thousands of cycles, and at a drain group 1's last update comes about 200 cycles before its solve.
+     - high
+     - The own forward-lag and zero-lag tasks into a group are issued when its factorization starts, so the last update always follows that start. The solver is built for F + S of at most 70 cycles.
+     - ``group_turnaround_cycles`` from the TURNAROUND register in every run that measures it, goal at most 72
+   * - R5
+     - The next header arrives during the drain. With one set of state, the drain's solves use the new powers with the old order, and a group size change drops soft symbols.
+     - medium
+     - One set per slot (powers, noise loading, ranking, group size, shift, enable), two sets live, each symbol solved with its own slot's set.
+     - short-slot run with new powers and configuration at every header
+   * - R6
+     - Output beats carry no user identity, and the order changes every slot.
+     - medium
+     - User index on ``so_tdest``, first symbol of a slot on ``so_tuser``. Only per-user order is guaranteed.
+     - per-user scoreboard in every run
+   * - R7
+     - After a core reset alone the sources resume mid-symbol, and every later symbol straddles two.
+     - high
+     - ``tlast`` on every header and symbol, start-of-slot flag and slot number on ``tuser``. After a reset the inputs drop beats to the next start. A framing error sets a sticky bit and ends the slot.
+     - core reset runs in mid-traffic, malformed-symbol run
+   * - R8
+     - A reset of clk_cfg alone changes the running core, and an asynchronous clear close to a clk_core edge makes the crossing untimed.
+     - medium
+     - Commit bit and four-phase handshake. A clk_cfg reset clears only the registers and the request. Flops that cross take a synchronous reset.
+     - clk_cfg reset run with unchanged output, STA of the crossing paths in func mode
+   * - R9
+     - ``so_tready`` low for 500 cycles fills the FIFO, and the turnaround then reads 72 plus the stall.
+     - medium
+     - Output room is reserved before a group's factorization starts.
+     - back-pressure run, turnaround held to 72
+   * - R10
+     - The macro row (2006 um with four 40 um gaps) does not fit a 2000 um core at 1.5:1.
+     - high
+     - Core width set by the macro row, height from the measured cell area at 43%, aspect 1.5 to 1.6.
+     - ``scripts/check_floorplan.tcl`` in CI on every placed database
+   * - R11
+     - Seven of nine correlation read-address pins lie at the outer ends of the macros, 0.4 to 0.8 mm from the channel.
+     - low
+     - Read-address registers are placed in the gaps and get a full cycle.
+     - placed timing at the slow corner
+   * - C1
+     - A slot drain detects groups 1 to 3 at the slot's last symbol before group 0 at the next, so 12 users keep the stronger users' next-symbol interference in every slot. A model written from the same plan hides it.
+     - high
+     - The wavefront runs through slot boundaries inside a burst with both slots' sets live. It drains only at the end of a burst (final flag, framing error, slot mismatch or core reset). The model follows the same rule.
+     - workload and short-slot runs, bit-exact across slot boundaries
+   * - C2
+     - The despread input runs a slot ahead. A core reset then leaves the despread input at the header of slot N+2 and the correlation input at N+1, which pair for good with clean status.
+     - high
+     - Both inputs carry the slot number on ``tuser``. At each slot start both wait until the other has reached its start beat, and the older slot is dropped until the numbers match.
+     - slot-number run and core reset runs
+   * - C3
+     - One misplaced ``tlast`` leaves group 1 waiting for a symbol that never comes, while the healthy input fills the correlation slots and stops.
+     - high
+     - A framing error on either input ends the slot at the symbol before the error. Both inputs discard the rest of the slot, and the burst drains there.
+     - malformed-symbol run
+   * - C4
+     - In shift, scan_clk enters through both clock ports. Chains stitched by placement mix flops of both trees, and a skew of 300 ps between the ports in the chip loses a bit.
+     - high
+     - Lock-up latch at every change of clock tree in a chain (scan stitching, not built yet). The maximum skew between the two clock ports is stated in the integration notes and added as inter-clock uncertainty on the functional crossings.
+     - scan shift simulation through every chain (not built yet), STA of the crossings
+   * - C5
+     - Software has written a new group size but not committed it when the core alone is reset. The core then takes the uncommitted value with the old scaling.
+     - medium
+     - A committed copy of the configuration is kept on clk_cfg, changed only by COMMIT. The handshake and the copy after a core reset both read it.
+     - core reset run with written but uncommitted registers
