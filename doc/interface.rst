@@ -128,7 +128,8 @@ Despread input
 
 A slot on ``ds_`` is a header of 17 beats followed by the slot's symbols of 16
 beats each. The header's first beat has ``ds_tuser[0]`` = 1 and carries the slot
-number in ``ds_tuser[8:1]``. ``ds_tuser`` is ignored on every other beat.
+number in ``ds_tuser[8:1]``. Bits 8:1 are ignored on every other beat, and bit 0
+set on any other beat is an early start of slot.
 
 .. list-table:: Header
    :header-rows: 1
