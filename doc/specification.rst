@@ -365,3 +365,63 @@ Every flop is scan-replaced, and eight chains are stitched by placement. Wide
 register groups with one load enable are clocked through ``gsic_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. In shift mode
 the reset synchronizers are bypassed. The macros are not in the chains.
+
+Floorplan
+---------
+
+The six macros stand in two rows of three with the logic in the channel
+between them. The bottom row (CORR0, RES0, CORR1) is placed R0 and the top row
+(CORR2, RES1, CORR3) MX, so that the read ports of both rows face the channel
+and the write ports face the strips along the north and south edges. Every
+macro has a vertical gap on both sides for its side pins and for the write nets
+to the strips.
+
+.. code-block:: text
+
+    north: so_* pins above the gap west of RES1
+    [ north strip: write ports of the top row ]
+    [gap] CORR2 (MX) [gap] RES1 (MX) [gap] CORR3 (MX) [gap]
+    ds_* -> input, ranking | lane 0 | solver | lane 1 | correlation writer <- cr_*
+    [gap] CORR0 (R0) [gap] RES0 (R0) [gap] CORR1 (R0) [gap]
+    [ south strip: write ports of the bottom row, registers, clock entry ]
+    south: cfg_*, clocks, resets, test
+
+Utilization is the standard-cell area (taps, tree and repair buffers included,
+fill and decap excluded) over the free area, which is the core less the macro
+footprints. ``flow/floorplan.tcl`` derives the outline from the expected cell
+area at 43% and the aspect of 1.5:1, and shares the spare width between the
+four gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - macro area, 4 x 683.10 x 416.54 + 2 x 479.78 x 397.50 um
+     - 1.520 mm2
+   * - expected cell area (0.638 mm2 synthesized, scan, taps, 8% for tree and repair)
+     - 0.786 mm2, an estimate until the first routed run
+   * - free area at 43%
+     - 1.828 mm2
+   * - core, 1.5:1
+     - 2241.1 x 1496.0 um
+   * - vertical gaps
+     - 98 um
+   * - channel, between the rows less two 35 um strips
+     - 593 um
+   * - narrowed revision, a tenth of the free area off the north edge
+     - 82 um
+
+West and east pins lie in the part of the channel mouth that stays below the
+top row after the narrowing (y from 482 to 954 um), so they keep their positions
+in both revisions. North pins sit at fixed x positions over the gap west of
+RES1. The clock pins sit at the foot of the gap west of RES0, one of the two
+nearest the centre.
+
+Power grid
+----------
+
+The grid has met1 rails along the rows, met4 straps over the rows and never
+over the macros, and met5 straps over the whole core. The met5 straps join the
+macros' met4 supply pins and are the block's supply pins. Signals use met1 to
+met4 only.

@@ -1,0 +1,114 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+BUILD ?= build/flow
+RTL_DIR ?= rtl
+
+export PROJECT_ROOT := $(CURDIR)
+export BUILD_DIR := $(abspath $(BUILD))
+export THREADS
+
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+FUNC_SDC := constraints/gsic_func.sdc
+COMMON_TCL := flow/setup.tcl
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(BUILD_DIR)/orfs RTL_DIR=$(abspath $(RTL_DIR)) SRAM_RUNTIME_DIR=$(BUILD_DIR)/sram \
+       NUM_CORES=$(THREADS) YOSYS_FLAGS=
+RUN_STAGE = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+
+.PHONY: all synth floorplan scan pdn gpl place check-floorplan early clean FORCE
+all: place
+
+# Each database is remade when the content of its inputs changes. The stamp beside it
+# holds their hash and is rewritten only when that hash differs.
+define stamp
+$(BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(BUILD)/logs
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,sram,flow/sram_liberty.sh))
+$(BUILD)/sram/.done: $(BUILD)/sram.inputs
+	flow/sram_liberty.sh $(BUILD)/sram
+	touch $@
+
+# synthesis
+$(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_liberty.sh))
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.v.inputs $(BUILD)/sram/.done
+	rm -rf $(BUILD)/orfs
+	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(BUILD)/logs/1_synth.log; exit 1)
+	cp $(BUILD)/orfs/results/sky130hd/gsic/base/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/sky130hd/gsic/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+synth: $(BUILD)/1_synth.v
+
+# floorplan, macros, pins and taps
+$(eval $(call stamp,2_floorplan.odb,$(BUILD)/1_synth.v $(FUNC_SDC) $(COMMON_TCL) flow/floorplan.tcl flow/tap.tcl))
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.odb.inputs
+	$(call RUN_STAGE,floorplan)
+floorplan: $(BUILD)/2_floorplan.odb
+
+# scan flop replacement
+$(eval $(call stamp,2_scan.odb,$(BUILD)/2_floorplan.odb $(COMMON_TCL) flow/scan.tcl))
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.odb.inputs
+	$(call RUN_STAGE,scan)
+scan: $(BUILD)/2_scan.odb
+
+# power grid
+$(eval $(call stamp,3_pdn.odb,$(BUILD)/2_scan.odb $(COMMON_TCL) flow/pdn.tcl))
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.odb.inputs
+	$(call RUN_STAGE,pdn)
+pdn: $(BUILD)/3_pdn.odb
+
+# global placement and design repair
+$(eval $(call stamp,4_gpl.odb,$(BUILD)/3_pdn.odb $(FUNC_SDC) $(COMMON_TCL) flow/gpl.tcl))
+$(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.odb.inputs
+	$(call RUN_STAGE,gpl)
+gpl: $(BUILD)/4_gpl.odb
+
+# detailed placement, timing report and picture
+$(eval $(call stamp,5_dpl.odb,$(BUILD)/4_gpl.odb $(FUNC_SDC) $(COMMON_TCL) flow/dpl.tcl))
+$(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.odb.inputs
+	$(call RUN_STAGE,dpl)
+$(BUILD)/placement.png: $(BUILD)/5_dpl.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl
+place: $(BUILD)/5_dpl.odb $(BUILD)/placement.png
+
+# checks of a placed database, the latest one by default
+PLACED ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/5_dpl.odb))
+check-floorplan:
+	PLACED_ODB=$(abspath $(PLACED)) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+early:
+	$(SIGNOFF) run signoff/gsic.toml --early $(PLACED)
+
+clean:
+	rm -rf $(BUILD)
+
+# test cases of the top-level bench, from the reference model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# continuous integration: function checks beside the flow through global placement
+ci:
+	@mkdir -p build
+	$(MAKE) ci-function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$function; function_status=$$?; \
+	cat build/ci_function.log; \
+	test $$flow -eq 0 -a $$function_status -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/gsic.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
+
+ci-flow:
+	$(MAKE) gpl THREADS=8
+	$(MAKE) check-floorplan PLACED=$(BUILD)/4_gpl.odb
+	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_gpl.odb --out build/signoff/ci_early
+
+.PHONY: cases ci ci-function ci-flow

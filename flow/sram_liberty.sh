@@ -1,0 +1,14 @@
+#!/bin/sh
+# Writes run-time copies of the SRAM Liberty views without their pin slew limits (0.04 ns on the pins, 0.5 ns by default).
+set -eu
+out=$1
+mkdir -p "$out"
+for name in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
+  source="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/${name}_TT_1p8V_25C.lib"
+  sed -E '/^[[:space:]]*(default_)?max_transition[[:space:]]*:/d' "$source" > "$out/${name}_TT_1p8V_25C.lib.tmp"
+  if grep -q 'max_transition' "$out/${name}_TT_1p8V_25C.lib.tmp"; then
+    echo "sram_liberty: a max_transition is left in $name" >&2
+    exit 1
+  fi
+  mv "$out/${name}_TT_1p8V_25C.lib.tmp" "$out/${name}_TT_1p8V_25C.lib"
+done

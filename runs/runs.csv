@@ -1,0 +1,7 @@
+run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,notes
+1,01_first_placement.rst,hierarchical,detailed placement,139052,0.953,2006.06 x 1931.20,40.5,-0.141,-0.29,-0.13,,,ideal clocks; aspect 1.04 fails; scan_en and tie nets unbuffered
+2,02_placement_without_timing.rst,hierarchical,global placement,139052,,2006.06 x 1931.20,,-3.39,-1127.94,,,,database of run 1 placed for wire length only
+3,03_flat_synthesis.rst,flat,detailed placement,95619,0.774,2006.06 x 1670.08,42.3,0.048,0.00,-0.43,,,ideal clocks; aspect 1.20 fails; 45 slew misses on tie nets
+4,04_one_timing_iteration.rst,flat,global placement,95619,,2006.06 x 1670.08,,-0.31,-0.35,,,,database of run 3 with one timing iteration
+5,05_wide_outline.rst,flat,detailed placement,89374,0.741,2241.12 x 1496.00,40.4,-0.443,-6.55,-0.43,,,ideal clocks; all floorplan checks and signoff early pass
+6,06_eight_threads.rst,flat,detailed placement,92487,0.741,2241.12 x 1496.00,40.4,0.531,0.00,-0.43,,,run 5's flow at 8 threads; ideal clocks; floorplan check and early sign-off pass
