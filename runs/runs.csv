@@ -5,3 +5,4 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 4,04_one_timing_iteration.rst,flat,global placement,95619,,2006.06 x 1670.08,,-0.31,-0.35,,,,database of run 3 with one timing iteration
 5,05_wide_outline.rst,flat,detailed placement,89374,0.741,2241.12 x 1496.00,40.4,-0.443,-6.55,-0.43,,,ideal clocks; all floorplan checks and signoff early pass
 6,06_eight_threads.rst,flat,detailed placement,92487,0.741,2241.12 x 1496.00,40.4,0.531,0.00,-0.43,,,run 5's flow at 8 threads; ideal clocks; floorplan check and early sign-off pass
+7,07_lane_count.rst,flat,synthesis,104116,,,,,,,,,LANES = 3 for the lane count; not placed
