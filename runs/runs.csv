@@ -6,3 +6,5 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 5,05_wide_outline.rst,flat,detailed placement,89374,0.741,2241.12 x 1496.00,40.4,-0.443,-6.55,-0.43,,,ideal clocks; all floorplan checks and signoff early pass
 6,06_eight_threads.rst,flat,detailed placement,92487,0.741,2241.12 x 1496.00,40.4,0.531,0.00,-0.43,,,run 5's flow at 8 threads; ideal clocks; floorplan check and early sign-off pass
 7,07_lane_count.rst,flat,synthesis,104116,,,,,,,,,LANES = 3 for the lane count; not placed
+8,08_repeated_runs.rst,flat,detailed placement,89374,0.738,2241.12 x 1496.00,40.2,0.22,0.00,-0.43,,,repeat of run 5 in the work tree
+9,08_repeated_runs.rst,flat,detailed placement,89374,0.743,2241.12 x 1496.00,40.5,0.36,0.00,-0.43,,,copy of the repository with an empty HOME
