@@ -20,8 +20,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
        NUM_CORES=$(THREADS) YOSYS_FLAGS=
 RUN_STAGE = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: all synth floorplan scan pdn gpl place check-floorplan early clean FORCE
-all: place
+.PHONY: all synth floorplan scan pdn gpl stitch place cts route check-floorplan early clean FORCE
+all: route
 
 # Each database is remade when the content of its inputs changes. The stamp beside it
 # holds their hash and is rewritten only when that hash differs.
@@ -32,13 +32,13 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,sram,flow/sram_liberty.sh))
+$(eval $(call stamp,sram,flow/sram_views.sh))
 $(BUILD)/sram/.done: $(BUILD)/sram.inputs
-	flow/sram_liberty.sh $(BUILD)/sram
+	flow/sram_views.sh $(BUILD)/sram
 	touch $@
 
 # synthesis
-$(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_liberty.sh))
+$(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_views.sh))
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.v.inputs $(BUILD)/sram/.done
 	rm -rf $(BUILD)/orfs
 	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(BUILD)/logs/1_synth.log; exit 1)
@@ -70,16 +70,48 @@ $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.odb.inputs
 	$(call RUN_STAGE,gpl)
 gpl: $(BUILD)/4_gpl.odb
 
+# scan chains stitched by placement
+$(eval $(call stamp,4_stitch.odb,$(BUILD)/4_gpl.odb $(FUNC_SDC) $(COMMON_TCL) flow/stitch.tcl))
+$(BUILD)/4_stitch.odb: $(BUILD)/4_stitch.odb.inputs
+	$(call RUN_STAGE,stitch)
+stitch: $(BUILD)/4_stitch.odb
+
 # detailed placement, timing report and picture
-$(eval $(call stamp,5_dpl.odb,$(BUILD)/4_gpl.odb $(FUNC_SDC) $(COMMON_TCL) flow/dpl.tcl))
+$(eval $(call stamp,5_dpl.odb,$(BUILD)/4_stitch.odb $(FUNC_SDC) $(COMMON_TCL) flow/dpl.tcl))
 $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.odb.inputs
 	$(call RUN_STAGE,dpl)
 $(BUILD)/placement.png: $(BUILD)/5_dpl.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl
 place: $(BUILD)/5_dpl.odb $(BUILD)/placement.png
 
+# clock trees, then timing repair at both corners
+$(eval $(call stamp,6_cts.odb,$(BUILD)/5_dpl.odb $(FUNC_SDC) $(COMMON_TCL) flow/cts.tcl flow/clock_tree.tcl))
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.odb.inputs
+	$(call RUN_STAGE,cts)
+$(eval $(call stamp,6_repair.odb,$(BUILD)/6_cts.odb $(FUNC_SDC) $(COMMON_TCL) flow/repair.tcl))
+$(BUILD)/6_repair.odb: $(BUILD)/6_repair.odb.inputs
+	$(call RUN_STAGE,repair)
+cts: $(BUILD)/6_repair.odb
+
+# global route with antenna repair, detailed route, ECO and fill
+$(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) flow/grt.tcl))
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
+	$(call RUN_STAGE,grt)
+$(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl))
+$(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
+	$(call RUN_STAGE,drt)
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl))
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
+	$(call RUN_STAGE,eco)
+$(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))
+$(BUILD)/9_final.odb: $(BUILD)/9_final.odb.inputs
+	$(call RUN_STAGE,final)
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/gds.sh
+	flow/gds.sh $(BUILD)
+route: $(BUILD)/9_final.gds
+
 # checks of a placed database, the latest one by default
-PLACED ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/5_dpl.odb))
+PLACED ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/4_stitch.odb $(BUILD)/5_dpl.odb))
 check-floorplan:
 	PLACED_ODB=$(abspath $(PLACED)) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/check_floorplan.log \
 	  scripts/check_floorplan.tcl
@@ -94,7 +126,7 @@ clean:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# continuous integration: function checks beside the flow through global placement
+# continuous integration: function checks beside the flow through scan stitching
 ci:
 	@mkdir -p build
 	$(MAKE) ci-function > build/ci_function.log 2>&1 & function=$$!; \
@@ -107,8 +139,21 @@ ci-function:
 	$(SIGNOFF) run signoff/gsic.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 
 ci-flow:
-	$(MAKE) gpl THREADS=8
-	$(MAKE) check-floorplan PLACED=$(BUILD)/4_gpl.odb
-	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_gpl.odb --out build/signoff/ci_early
+	$(MAKE) stitch THREADS=8
+	$(MAKE) check-floorplan PLACED=$(BUILD)/4_stitch.odb
+	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_stitch.odb --out build/signoff/ci_early
 
 .PHONY: cases ci ci-function ci-flow
+
+# four-state check of the control outputs after reset, on the synthesized netlist
+xprop: $(BUILD)/1_synth.v
+	NETLIST=$(abspath $(BUILD)/1_synth.v) scripts/xprop.sh
+
+# scan shift through every chain of a gate-level netlist
+NETLIST ?= $(BUILD)/9_final.v
+CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SCAN_SIM ?= build/scan_sim
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py $(NETLIST) $(CHAINS) --work $(SCAN_SIM)
+
+.PHONY: xprop scan-sim

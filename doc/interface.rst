@@ -208,7 +208,9 @@ symbol count is complete, a missing start-of-slot flag where the next slot
 should begin, or a symbol count outside 4 to 160 in a header. It sets
 ``DS_FRAME_ERR`` or ``CR_FRAME_ERR``. The slot then ends at the symbol before the
 one in which the error was seen, and both inputs discard the rest of that slot
-up to their next start-of-slot beats. An error in a header discards the whole
+up to their next start-of-slot beats. A slot cut short in this way counts in
+SLOTS once its last kept symbol has been detected by all groups, provided that at
+least one of its symbols was kept. An error in a header discards the whole
 slot. A start-of-slot flag that caused the error starts the next slot. Soft
 symbols of discarded symbols are never produced.
 
@@ -383,8 +385,11 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. It must be held low for at least two cycles of
 its own clock (``rst_core_n`` 25.4 ns, ``rst_cfg_n`` 50.7 ns). No port accepts a
-transfer while the logic behind it is in reset, and the ready outputs rise no
-earlier than the second rising edge of the port's clock after the release.
+transfer while the logic behind it is in reset. After ``rst_core_n`` is released,
+``ds_tready`` and ``cr_tready`` are still low at the first two rising edges of
+``clk_core``, and the same holds for ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` at the first two rising edges of ``clk_cfg`` after ``rst_cfg_n``
+is released. No transfer therefore takes place at these edges.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +400,7 @@ earlier than the second rising edge of the port's clock after the release.
      - Inputs, scheduler, solver, lanes and output FIFO are cleared, and soft symbols in flight are lost. The register port keeps working. The core then takes the committed set and both inputs resynchronize at the next slot whose numbers match.
    * - ``rst_cfg_n`` alone
      - Registers and the committed set return to their reset values and a pending COMMIT request is dropped. The core keeps its applied configuration and keeps running.
-   * - both
-     - as both rows above
+   * - both, asserted at the same instant
+     - As both rows above, whichever reset is released first. The committed set is back at its reset values before the core copies it, so the core takes four users a group, SHIFT 0 and CANCEL_EN 1 (APPLIED reads 0x103) unless a new set is committed before the core reset ends.
 
 In shift mode (``test_mode`` = 1) both synchronizers are bypassed.

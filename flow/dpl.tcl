@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
-read_stage 4_gpl
+read_stage 4_stitch
 set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 

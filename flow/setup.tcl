@@ -1,19 +1,27 @@
 set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-set sram_views $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # physical views
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach master $sram_masters {
-  read_lef $sram_views/lef/$master.lef
+  read_lef $build/sram/$master.lef
 }
 
-# Placement is timed at the slow corner only. The SRAMs have only a typical view, derated in the SDC.
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach master $sram_masters {
-  read_liberty $build/sram/${master}_TT_1p8V_25C.lib
+# Placement is timed at the slow corner, and the stages from the clock tree on set corners to
+# {slow fast} before sourcing this file. The SRAMs have only a typical view, derated in the SDC.
+if {![info exists corners]} {
+  set corners {slow}
+}
+set corner_liberty {slow ss_100C_1v60 fast ff_n40C_1v95}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner \
+    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__[dict get $corner_liberty $corner].lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $build/sram/${master}_TT_1p8V_25C.lib
+  }
 }
 
 set dont_use {

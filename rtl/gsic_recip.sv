@@ -1,5 +1,7 @@
 module gsic_recip (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        run,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        pivot_valid,
@@ -163,10 +165,12 @@ module gsic_recip (
     end
   end
 
+  // The result register is gated from the free clock with the engine's run
+  // enable folded in, so that no clock gate sits behind another one.
   gsic_solver_store #(.WIDTH(21)) u_result (
-    .clk     (clk),
+    .clk     (free_clk),
     .scan_en (scan_en),
-    .enable  (valid[3]),
+    .enable  (valid[3] & run),
     .d       ({product, lz4}),
     .q       ({q, lz})
   );

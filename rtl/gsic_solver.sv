@@ -583,6 +583,8 @@ module gsic_solver (
 
   gsic_recip u_recip (
     .clk         (factor_clk),
+    .free_clk    (clk),
+    .run         (factor_run),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .pivot_valid (f_op.recip),

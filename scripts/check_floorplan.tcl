@@ -2,6 +2,8 @@ set utilization_limit 43.0
 set aspect_range {1.45 1.60}
 set halo 5.0
 set signal_layers {met1 met2 met3 met4}
+set chain_count 8
+set chain_spread_limit 5.0
 set failures 0
 
 # A miss listed in signoff/pending under the check's key is reported and does not fail the run.
@@ -11,7 +13,7 @@ set pending_file [file dirname [info script]]/../signoff/pending
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(floorplan_\S+)\s} $line -> key]} {
+    if {[regexp {^((floorplan|scan)_\S+)\s} $line -> key]} {
       dict set pending $key 0
     }
   }
@@ -302,48 +304,280 @@ foreach entry $flow_layers {
 }
 result floorplan_layers $layers_ok [join $flow_layers ", "]
 
-# follows a net back through buffers to the port that drives it
-proc source_port {net} {
-  for {set depth 0} {$depth < 500 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+# Follows a net back through buffers and inverters, and through clock gates when asked, to the
+# port or the pin that drives it. Returns the kind (port, pin or none), the driver and the inverter count.
+proc driver_of {net {through_gates 0}} {
+  set inverters 0
+  for {set depth 0} {$depth < 500} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list none "no net" $inverters]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inverters]
       }
     }
-    if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
-      return ""
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+      return [list none "[llength $drivers] drivers on [$net getName]" $inverters]
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_} $master]} {
+      incr inverters
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$through_gates && [regexp {__s?dlclkp_} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list pin $driver $inverters]
+    }
   }
-  return ""
+  return [list none "more than 500 cells deep" $inverters]
 }
 
-# scan: every flop is a scan flop, and every flop and clock gate takes SCE from scan_en
+proc clock_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  lassign [driver_of [$iterm getNet] 1] kind driver inverters
+  if {$kind ne "port"} {
+    return ""
+  }
+  return [expr {$inverters % 2 ? "$driver inverted" : $driver}]
+}
+
+proc scan_flop {inst} {
+  return [regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]
+}
+
+# The scan element ahead of a net, a scan flop or a scan_in port, with the lock-up latches between.
+# Returns {element latches problem}, where the problem is empty when the trace is clean.
+proc scan_source {net} {
+  set latches {}
+  set inverters 0
+  while 1 {
+    lassign [driver_of $net] kind driver count
+    incr inverters $count
+    if {$kind eq "none"} {
+      return [list "" $latches $driver]
+    }
+    if {$kind eq "port"} {
+      set element $driver
+      break
+    }
+    set inst [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    if {[scan_flop $inst] && $pin eq "Q"} {
+      set element $inst
+      break
+    }
+    if {[string match sky130_fd_sc_hd__dlxtn_* [[$inst getMaster] getName]] && $pin eq "Q" && [llength $latches] == 0} {
+      lappend latches $inst
+      set net [[$inst findITerm D] getNet]
+      continue
+    }
+    return [list "" $latches "driven by [$inst getName] [[$inst getMaster] getName] $pin"]
+  }
+  if {$inverters % 2} {
+    return [list "" $latches "$inverters inverters from [element_name $element]"]
+  }
+  return [list $element $latches ""]
+}
+
+proc element_name {element} {
+  return [expr {[string match *_p_odb__dbInst $element] ? [$element getName] : $element}]
+}
+
+# scan cells by kind
+set scan_insts {}
+set clock_gates {}
 set plain {}
-set flops 0
-set gates 0
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if {[regexp {__(sdf|sedf)} $master]} {
-    incr flops
-    if {[source_port [[$cell findITerm SCE] getNet]] ne "scan_en"} {
-      lappend plain "[$cell getName] SCE"
-    }
-  } elseif {[regexp {__sdlclkp} $master]} {
-    incr gates
-    if {[source_port [[$cell findITerm SCE] getNet]] ne "scan_en"} {
-      lappend plain "[$cell getName] SCE"
-    }
-  } elseif {[regexp {__(df|edf|dl|lpflow_inputisolatch)} $master]} {
-    lappend plain "[$cell getName] $master"
+  if {[scan_flop $cell]} {
+    lappend scan_insts $cell
+  } elseif {[regexp {__sdlclkp_} $master]} {
+    lappend clock_gates $cell
+  } elseif {[regexp {__(df|edf|dlx|dlr|dlclkp|lpflow_inputisolatch)} $master]} {
+    lappend plain $cell
   }
 }
-result floorplan_scan [expr {$flops > 0 && [llength $plain] == 0}] \
-  "$flops scan flops, $gates clock gates, [llength $plain] not replaced [lrange $plain 0 3]"
+
+# one hop back from every SCD pin and every scan_out port
+set chain_problems {}
+set successors [dict create]
+set hops [dict create]
+set lockups [dict create]
+foreach inst $scan_insts {
+  lassign [scan_source [[$inst findITerm SCD] getNet]] element latches problem
+  if {$problem ne ""} {
+    lappend chain_problems "[$inst getName] SCD $problem"
+    continue
+  }
+  dict lappend successors $element $inst
+  dict set hops $inst $latches
+  foreach latch $latches {
+    dict set lockups $latch 1
+  }
+}
+set indices {}
+set outputs 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    lappend indices $index
+  } elseif {[regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+    incr outputs
+  }
+}
+set indices [lsort -integer $indices]
+set ends [dict create]
+foreach index $indices {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    lappend chain_problems "no port scan_out\[$index\]"
+    continue
+  }
+  lassign [scan_source [$bterm getNet]] element latches problem
+  if {$problem ne "" || ![string match *_p_odb__dbInst $element]} {
+    lappend chain_problems "scan_out\[$index\] [expr {$problem eq "" ? "driven by $element" : $problem}]"
+    continue
+  }
+  dict set ends $index [list $element $latches]
+  foreach latch $latches {
+    dict set lockups $latch 1
+  }
+}
+
+# chains forward from each scan_in port
+set chains [dict create]
+set on_chain [dict create]
+foreach index $indices {
+  set element "scan_in\[$index\]"
+  set members {}
+  set traced 1
+  while {[dict exists $successors $element]} {
+    set next [dict get $successors $element]
+    if {[llength $next] > 1} {
+      lappend chain_problems "[element_name $element] feeds the SCD of [llength $next] flops"
+      set traced 0
+      break
+    }
+    set element [lindex $next 0]
+    dict set on_chain $element $index
+    lappend members $element
+  }
+  if {![dict exists $ends $index]} {
+    set traced 0
+  } elseif {[lindex [dict get $ends $index] 0] ne [lindex $members end]} {
+    set reached [element_name [lindex [concat "scan_in\[$index\]" $members] end]]
+    lappend chain_problems "chain $index reaches $reached, scan_out\[$index\] takes [element_name [lindex [dict get $ends $index] 0]]"
+    set traced 0
+  }
+  if {$traced} {
+    dict set chains $index $members
+  }
+}
+set missed [lmap inst $scan_insts {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+if {[llength $missed] > 0} {
+  lappend chain_problems "[llength $missed] scan flops on no chain, such as [lrange $missed 0 2]"
+}
+result scan_chains [expr {[llength $scan_insts] > 0 && [dict size $chains] == [llength $indices] && [llength $chain_problems] == 0}] \
+  [string trim "[dict size $chains] of [llength $indices] chains traced from scan_in to scan_out,\
+  [dict size $on_chain] of [llength $scan_insts] scan flops reached from scan_in, [dict size $lockups] lock-up latches\
+  [lrange $chain_problems 0 3]"]
+
+# count and balance
+set lengths [lmap members [dict values $chains] {llength $members}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+result scan_balance [expr {[llength $indices] == $chain_count && $outputs == $chain_count && [dict size $chains] == $chain_count &&
+                           $spread <= $chain_spread_limit}] \
+  [format "%d of %d chains traced, %d scan_out ports, %d to %d flops, spread %.2f%%, limit %.1f%%" \
+    [dict size $chains] $chain_count $outputs $shortest $longest $spread $chain_spread_limit]
+
+# Every change of clock port between neighbours needs a lock-up latch, and every lock-up latch
+# must open on the clock of the flop ahead of it, polarity included.
+set crossings 0
+set lockup_problems {}
+foreach index $indices {
+  if {![dict exists $chains $index]} {
+    lappend lockup_problems "chain $index not traced"
+    continue
+  }
+  set members [dict get $chains $index]
+  set clocks [lmap inst $members {clock_of $inst CLK}]
+  foreach inst $members clock $clocks {
+    if {$clock eq ""} {
+      lappend lockup_problems "clock of [$inst getName] not traced to a port"
+    }
+  }
+  for {set position 1} {$position <= [llength $members]} {incr position} {
+    set launch [lindex $members $position-1]
+    set launch_clock [lindex $clocks $position-1]
+    if {$position < [llength $members]} {
+      set latches [dict get $hops [lindex $members $position]]
+      set capture_clock [lindex $clocks $position]
+    } else {
+      set latches [lindex [dict get $ends $index] 1]
+      set capture_clock $launch_clock
+    }
+    if {$launch_clock eq "" || $capture_clock eq ""} continue
+    if {[lindex $launch_clock 0] ne [lindex $capture_clock 0]} {
+      incr crossings
+      if {[llength $latches] == 0} {
+        lappend lockup_problems "[$launch getName] ($launch_clock) feeds [[lindex $members $position] getName] ($capture_clock) without a lock-up latch"
+      }
+    }
+    foreach latch $latches {
+      set gate_clock [clock_of $latch GATE_N]
+      if {$gate_clock ne $launch_clock} {
+        lappend lockup_problems "[$latch getName] GATE_N on '$gate_clock', [$launch getName] on $launch_clock"
+      }
+    }
+  }
+}
+result scan_lockup [expr {[llength $indices] > 0 && [llength $lockup_problems] == 0}] \
+  [string trim "$crossings clock crossings on [dict size $chains] chains, [dict size $lockups] lock-up latches,\
+  [llength $lockup_problems] problems [lrange $lockup_problems 0 3]"]
+
+# chain ends
+set stage_pattern {u_(core|cfg)_reset\.stage\\?\[0\\?\]}
+set first_stages [lmap inst $scan_insts {expr {[regexp $stage_pattern [$inst getName]] ? [$inst getName] : [continue]}}]
+set end_problems {}
+if {[llength $first_stages] != 2} {
+  lappend end_problems "[llength $first_stages] synchronizer first stages found, 2 expected"
+}
+foreach index $indices {
+  if {![dict exists $ends $index]} {
+    lappend end_problems "scan_out\[$index\] not traced to a scan flop"
+  } elseif {[regexp $stage_pattern [[lindex [dict get $ends $index] 0] getName]]} {
+    lappend end_problems "chain $index ends on [[lindex [dict get $ends $index] 0] getName]"
+  }
+}
+result scan_ends [expr {[llength $indices] > 0 && [llength $end_problems] == 0}] \
+  [string trim "[dict size $ends] of [llength $indices] chain ends checked against [join $first_stages {, }]\
+  [lrange $end_problems 0 3]"]
+
+# flops, latches and clock gates that scan cannot reach
+set plain [lmap inst $plain {expr {[dict exists $lockups $inst] ? [continue] : "[$inst getName] [[$inst getMaster] getName]"}}]
+result scan_flops [expr {[llength $scan_insts] > 0 && [llength $plain] == 0}] \
+  [string trim "[llength $scan_insts] scan flops, [llength $plain] plain flops, latches or clock gates [lrange $plain 0 3]"]
+
+set disabled {}
+foreach inst [concat $scan_insts $clock_gates] {
+  lassign [driver_of [[$inst findITerm SCE] getNet]] kind driver inverters
+  if {$kind ne "port" || $driver ne "scan_en" || $inverters % 2} {
+    lappend disabled "[$inst getName] SCE [expr {$kind eq "pin" ? "from [[$driver getInst] getName]" : "from $driver, $inverters inverters"}]"
+  }
+}
+result scan_enable [expr {[llength $scan_insts] > 0 && [llength $disabled] == 0}] \
+  [string trim "scan_en reaches the SCE of [llength $scan_insts] scan flops and [llength $clock_gates] clock gates,\
+  [llength $disabled] miss it [lrange $disabled 0 3]"]
 
 dict for {key missed} $pending {
   if {!$missed} {

@@ -156,6 +156,7 @@ module gsic_tb;
 
   int ds_entry_at [MAX_DS];
   int ds_symbol_at [MAX_DS];
+  int ds_release_at [MAX_DS];
   int cr_symbol_at [MAX_CR];
   int slot_offset [256];
   int total_symbols = 0;
@@ -263,6 +264,10 @@ module gsic_tb;
     return slot_mem[entry][78];
   endfunction
 
+  function automatic bit slot_held(int entry);
+    return slot_mem[entry][79];
+  endfunction
+
   function automatic logic [2:0] slot_gate_status(int entry);
     return slot_mem[entry][74:72];
   endfunction
@@ -283,6 +288,8 @@ module gsic_tb;
     string folder;
     int symbol;
     int start;
+    int ds_end;
+    int cr_end;
 
     folder = {"tests/cases/", case_name};
     $readmemh({folder, "/info.hex"}, info_mem);
@@ -314,6 +321,7 @@ module gsic_tb;
     for (int index = 0; index < MAX_DS; index++) begin
       ds_entry_at[index] = NONE;
       ds_symbol_at[index] = NONE;
+      ds_release_at[index] = 0;
     end
     for (int index = 0; index < MAX_CR; index++) begin
       cr_symbol_at[index] = NONE;
@@ -347,6 +355,25 @@ module gsic_tb;
     total_symbols = symbol;
     for (int entry = slot_count; entry < MAX_SLOTS; entry++) begin
       gate_closed[entry] = 0;
+    end
+
+    // a held slot keeps its despread beats after the first until the correlation input has left the slot
+    for (int entry = 0; entry < slot_count; entry++) begin
+      if (slot_held(entry) && slot_in_ds(entry)) begin
+        ds_end = ds_count;
+        cr_end = cr_count;
+        for (int other = slot_count - 1; other > entry; other--) begin
+          if (slot_in_ds(other)) begin
+            ds_end = slot_ds_start(other);
+          end
+          if (slot_in_cr(other)) begin
+            cr_end = slot_cr_start(other);
+          end
+        end
+        for (int index = slot_ds_start(entry) + 1; index < ds_end && index < MAX_DS; index++) begin
+          ds_release_at[index] = cr_end;
+        end
+      end
     end
   endtask
 
@@ -667,6 +694,9 @@ module gsic_tb;
     entry = ds_entry_at[ds_index];
     if (entry != NONE && gate_closed[entry]) begin
       ds_at_gate = entry;
+      return 0;
+    end
+    if (cr_index < ds_release_at[ds_index]) begin
       return 0;
     end
     if (paced && ds_symbol_at[ds_index] != NONE && cycle < pace_start + PERIOD_CYCLES * longint'(ds_symbol_at[ds_index])) begin

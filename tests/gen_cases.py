@@ -52,6 +52,7 @@ class Slot:
     fault_symbol: int = 0
     count_field: int = 0
     gate_status: int = 0
+    held: bool = False
 
 
 def applied_word(config):
@@ -89,6 +90,79 @@ def build_slots(seed, counts, numbers, configs, spread_db=0.0):
     made = make_stream(seed, counts, spread_db)
     return [Slot(number, symbols, powers, noise, config)
             for (symbols, powers, noise), number, config in zip(made, numbers, configs)]
+
+
+def set_r0(words, j, k, value):
+    """Set R0[j][k], which is sent as its conjugate when j > k."""
+    if j <= k:
+        words[gsic_model.r0_index(j, k)] = value
+    else:
+        words[gsic_model.r0_index(k, j)] = gsic_model.conj(value)
+
+
+def solve_pair(words, users, loading, despread, shift):
+    residuals = [(y[0] << 16, y[1] << 16) for y in despread]
+    lower, recips = gsic_model.factor(words, users, loading)
+    values = gsic_model.substitute(lower, recips, residuals)
+    return values, [gsic_model.format_soft(value, shift) for value in values]
+
+
+def pair_values(rng, words, users, loading, lower, shift):
+    """Despread values that leave the weaker user a small w, with soft symbols that are not saturated and
+    that change when the second pivot is one less."""
+    place = gsic_model.r0_index(users[1], users[1])
+    fewer = list(words)
+    fewer[place] = (words[place][0] - 1, words[place][1])
+    for _ in range(200):
+        strong = (int(rng.integers(-1500, 1501)), int(rng.integers(-1500, 1501)))
+        guess = gsic_model.rnd_c(gsic_model.cmul(lower, strong), 14)
+        weak = (guess[0] + int(rng.integers(-3, 4)), guess[1] + int(rng.integers(-3, 4)))
+        values, soft = solve_pair(words, users, loading, [strong, weak], shift)
+        if any(abs(gsic_model.rnd(part, shift)) > 100 for value in values for part in value):
+            continue
+        if solve_pair(fewer, users, loading, [strong, weak], shift)[1] != soft:
+            return strong, weak
+    return None
+
+
+def tie_pivots(slot, rng):
+    """Make the two users of group 0 nearly collinear in every symbol of a two-user-group slot.
+
+    The only term of the second pivot, Re(E conj(L)), lies 1 to 16 below a rounding tie of 2^13, and the
+    pivot that is left is 24 to 47, so that a wrong rounding of that term shows in the soft symbols. The
+    own-group lag words of the pair are zero, so the pair's residuals are its despread values.
+    """
+    size, shift, _ = slot.config
+    assert size == 2
+    groups, loading = gsic_model.order_users(slot.powers, slot.noise, size)
+    strong, weak = groups[0]
+    for symbol in slot.symbols:
+        words = list(symbol["r0"])
+        lags = list(symbol["r1"])
+        for j in groups[0]:
+            for k in groups[0]:
+                lags[16 * j + k] = (0, 0)
+        while True:
+            diagonal = int(rng.integers(12000, 20000))
+            length = diagonal * rng.uniform(0.9, 0.99)
+            angle = rng.uniform(0.0, 2.0 * np.pi)
+            cross = (int(round(length * np.cos(angle))), int(round(length * np.sin(angle))))
+            set_r0(words, strong, strong, (diagonal, 0))
+            set_r0(words, weak, strong, cross)
+            lower, _ = gsic_model.factor(words, groups[0], loading)
+            term = gsic_model.cmul(cross, gsic_model.conj(lower[1][0]))[0]
+            if not (1 << 13) - 16 <= term % (1 << 14) < 1 << 13:
+                continue
+            weak_diagonal = int(rng.integers(24, 48)) + gsic_model.rnd(term, 14) - loading[weak]
+            if weak_diagonal > 32767:
+                continue
+            set_r0(words, weak, weak, (weak_diagonal, 0))
+            found = pair_values(rng, words, groups[0], loading, lower[1][0], shift)
+            if found:
+                break
+        symbol["r0"], symbol["r1"] = words, lags
+        symbol["y"] = list(symbol["y"])
+        symbol["y"][strong], symbol["y"][weak] = found
 
 
 # input streams
@@ -274,7 +348,7 @@ def write_case(name, slots, variants, reset_range=(0, 0), seed=0):
             ds += ds_stream(slot, rng)
         if slot.in_cr:
             cr += cr_stream(slot)
-        flags = int(slot.gate) | (int(slot.in_ds) << 1) | (int(slot.in_cr) << 2)
+        flags = int(slot.gate) | (int(slot.in_ds) << 1) | (int(slot.in_cr) << 2) | (int(slot.held) << 3)
         table.append((slot.number << 88) | (len(slot.symbols) << 80) | (flags << 76) | (slot.gate_status << 72)
                      | (ds_start << 52) | (cr_start << 32) | applied_word(slot.config))
     write_hex(folder / "ds.hex", 42, ds)
@@ -326,6 +400,11 @@ def config_change():
     slots[4].powers[5] = 0
     slots[5].noise = 0
     slots[6].noise = 65535
+    # a burst of its own in which each second pivot of group 0 rests on the rounding of one term
+    tied = build_slots(18, [12], [208], [(2, 6, 1)], spread_db=1.0)[0]
+    tied.gate = tied.final = True
+    tie_pivots(tied, np.random.default_rng(19))
+    slots.append(tied)
     write_case("config", slots, {"slots": None})
 
 
@@ -357,6 +436,27 @@ def malformed():
                 bad.symbols = bad.symbols[:3]
     slots[-1].gate = True
     slots[-1].final = True
+
+    # The despread input is held after the first beat of the faulty slot until the correlation input has
+    # left that slot, so the correlation fault arrives while the despread header is still open. Each
+    # faulty slot starts a burst, since the wavefront would otherwise wait for the held symbols.
+    held = [("cr_tlast_early", 2, 4), ("ds_tlast_early", 2, 4), ("cr_tlast_early", 0, 24)]
+    counts = [count for _, _, lead in held for count in (lead, 5, 4)] + [4]
+    more = build_slots(17, counts, [(10 + len(slots) + index) % 256 for index in range(len(counts))],
+                       [(4, 6, 1)] * len(counts), spread_db=1.0)
+    for episode, (fault, at, _) in enumerate(held):
+        lead, bad, after = more[3 * episode:3 * episode + 3]
+        lead.gate = lead.final = True
+        bad.fault, bad.fault_symbol, bad.held = fault, at, True
+        after.final = True
+    more[-1].gate = True
+    more[-1].final = True
+    slots += more
+
+    # the last held header is aborted at a symbol number of 64 or more, where bit 6 of the number is set
+    bursts, _ = outcome(slots, 0)
+    kept = sum(used for burst in bursts for index, used in burst if index < len(slots) - 3)
+    assert kept % 80 >= 64, kept % 80
     write_case("malformed", slots, {"slots": None})
 
 

@@ -10,7 +10,7 @@ module gsic_recip_tb;
   logic [4:0]  lz;
 
   gsic_recip dut (
-    .clk, .rst_n, .scan_en(1'b0), .pivot_valid, .pivot, .q, .lz
+    .clk, .free_clk(clk), .run(1'b1), .rst_n, .scan_en(1'b0), .pivot_valid, .pivot, .q, .lz
   );
 
   real period_ns = 12.66;
