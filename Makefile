@@ -100,7 +100,7 @@ $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
-$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl))
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/timing_check.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
 $(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))
@@ -108,6 +108,7 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.odb.inputs
 	$(call RUN_STAGE,final)
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/gds.sh
 	flow/gds.sh $(BUILD)
+	CHECK_STAGE=9_final $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/timing_9_final.log flow/timing_check.tcl
 route: $(BUILD)/9_final.gds
 
 # checks of a placed database, the latest one by default
@@ -156,4 +157,24 @@ SCAN_SIM ?= build/scan_sim
 scan-sim:
 	$(PYTHON) scripts/scan_shift.py $(NETLIST) $(CHAINS) --work $(SCAN_SIM)
 
-.PHONY: xprop scan-sim
+# the specification's targets on the routed database
+ROUTED ?= $(BUILD)/9_final.odb
+measure:
+	@mkdir -p $(BUILD)/logs
+	ROUTED_ODB=$(abspath $(ROUTED)) $(OPENROAD) -exit -no_init -threads 2 -log $(BUILD)/logs/measure_targets.log \
+	  scripts/measure_targets.tcl
+
+# every result from a clean build folder: flow to GDS, own checks, then the whole sign-off run.
+# Each own check runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) route THREADS=8
+	status=0; \
+	$(MAKE) check-floorplan PLACED=$(BUILD)/9_final.odb || status=1; \
+	$(MAKE) measure || status=1; \
+	$(MAKE) xprop || status=1; \
+	$(MAKE) scan-sim NETLIST=$(BUILD)/9_final.v || status=1; \
+	$(SIGNOFF) run signoff/gsic.toml -j 8 --out build/signoff/full || status=1; \
+	exit $$status
+
+.PHONY: xprop scan-sim measure signoff

@@ -89,8 +89,8 @@ first RTL was being written. No requirement was eased.
    * - C4
      - In shift, scan_clk enters through both clock ports. Chains stitched by placement mix flops of both trees, and a skew of 300 ps between the ports in the chip loses a bit.
      - high
-     - Lock-up latch at every change of clock tree in a chain (scan stitching, not built yet). The maximum skew between the two clock ports is stated in the integration notes and added as inter-clock uncertainty on the functional crossings.
-     - scan shift simulation through every chain (not built yet), STA of the crossings
+     - The clk_cfg flops open one chain, followed by one lock-up latch ahead of its clk_core flops, so no other chain changes clock tree. The maximum skew between the two clock ports is stated in the integration notes and added as inter-clock uncertainty on the functional crossings.
+     - ``scan_lockup`` in ``scripts/check_floorplan.tcl``, ``make scan-sim`` through every chain, shift-mode timing in sign-off
    * - C5
      - Software has written a new group size but not committed it when the core alone is reset. The core then takes the uncommitted value with the old scaling.
      - medium

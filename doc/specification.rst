@@ -364,7 +364,38 @@ given in ``doc/interface.rst``.
 Every flop is scan-replaced, and eight chains are stitched by placement. Wide
 register groups with one load enable are clocked through ``gsic_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``), whose test enable is ``scan_en``. In shift mode
-the reset synchronizers are bypassed. The macros are not in the chains.
+the reset synchronizers are bypassed. The macros are not in the chains. No
+clock gate is clocked from another gate's output.
+
+Scan chains
+~~~~~~~~~~~
+
+The core is cut into eight stripes of equal flop count from west to east.
+Chain k (``scan_in[k]`` to ``scan_out[k]``) runs north through the west half
+of stripe k and back south through its east half, in 20 um bands, so that both
+of its ends lie near the scan pins on the south edge. The 42 clk_cfg flops
+lie under RES0 and open the chain of their stripe, followed by one lock-up
+latch (``sky130_fd_sc_hd__dlxtn_1``, enabled while clk_cfg is low) ahead of
+that chain's clk_core flops. No chain ends on the first stage of a reset
+synchronizer. ``build/flow/reports/scan_chains.txt`` lists each chain's
+length and its first and last flop.
+
+Clock trees
+~~~~~~~~~~~
+
+The clk_core trunk runs from its pin straight up the gap west of RES0 to a
+root buffer in the middle of the channel. Below the root the tree has trunk,
+spine, branch and leaf buffers (clkbuf_16, leaves clkbuf_8), each group cut by
+halving the positions of its sinks. Free registers and the macro clock pins
+hang on leaves of up to 20 sinks. A clock gate (resized to sdlclkp_4) with up
+to 16 registers drives them itself and hangs on a branch. A gate with up to
+ten leaves of its own hangs on a spine, and a larger one drives a buffer beside
+it, which carries the gate's own branches, and hangs on the root. Every
+register is therefore four or five cells below the root. The clk_cfg tree is
+built the same way from a root among its registers, and then delayed by
+clkbuf_4 cells at its pin to the mean latency of clk_core, because the two
+clocks are synchronous. The targets are 3.5 ns of insertion at ss and 0.6 ns of
+skew on each clock.
 
 Floorplan
 ---------

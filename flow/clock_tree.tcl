@@ -46,7 +46,7 @@ proc drive_groups {groups master prefix} {
     lassign [centre_of $group] x y
     $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach item $group {

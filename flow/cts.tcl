@@ -62,7 +62,7 @@ set cfg_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set delays 0
 while {[mean_latency clk_core] - [mean_latency clk_cfg] > 0.15 && $delays < 24} {
   insert_buffer -net clk_cfg -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list $cfg_x [expr {$cfg_y + 5.0}]] \
-    -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+    -buffer_name clk_cfg_delay -net_name clk_cfg_delayed
   estimate_parasitics -placement
   incr delays
 }

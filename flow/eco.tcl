@@ -1,67 +1,73 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/setup.tcl
+set reports $build/reports
+
+proc check_timing {stage} {
+  global build reports
+  exec env CHECK_STAGE=$stage openroad -exit -no_init -threads $::env(THREADS) -log $build/logs/timing_$stage.log \
+    $::env(PROJECT_ROOT)/flow/timing_check.tcl
+  set handle [open $reports/${stage}_violators.txt]
+  lassign [read $handle] - setup - hold
+  close $handle
+  return [list $setup $hold]
+}
+
+lassign [check_timing 8_route] violators hold_violators
+utl::report "eco: $violators setup and $hold_violators hold endpoints miss on the routed database"
+if {$violators == 0 && $hold_violators == 0} {
+  file copy -force $build/8_route.odb $build/8_eco.odb
+  return
+}
+
+# Misses left on the routed database are mended in place, timed on its extracted parasitics.
+# New and resized cells are legalized while the rest stay locked, and only the nets they
+# touch are routed again.
 read_stage 8_route
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+read_spef $build/8_route.spef
 
-# Timing on the routed nets, extracted with the platform's rules.
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-set reports $build/reports
-report_tns
-report_wns
-report_worst_slack -min
-
-# Misses left on the routed database are mended in place: new and resized cells are legalized
-# while the rest stay locked, and only the nets they touch are routed again.
-set violators [sta::endpoint_violation_count max]
-set hold_violators [sta::endpoint_violation_count min]
-utl::report "eco: $violators setup and $hold_violators hold endpoints miss"
-if {$violators > 0 || $hold_violators > 0} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  if {$hold_violators > 0} {
-    repair_timing -hold -hold_margin 0.02
-  }
-  if {$violators > 0} {
-    repair_timing -setup -setup_margin 0.0
-  }
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/8_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
-  utl::report "eco: [llength $changed] cells added or resized"
-  extract_parasitics -ext_model_file $rules
-  report_tns
-  report_wns
-  report_worst_slack -min
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental
+if {$hold_violators > 0} {
+  repair_timing -hold -hold_margin 0.02
+}
+if {$violators > 0} {
+  repair_timing -setup -setup_margin 0.0
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/8_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+utl::report "eco: [llength $changed] cells added or resized"
 write_db $build/8_eco.odb
+lassign [check_timing 8_eco] violators hold_violators
+utl::report "eco: $violators setup and $hold_violators hold endpoints miss after the ECO"

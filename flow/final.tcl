@@ -10,14 +10,7 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-
-set reports $build/reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_tns
-report_wns
-report_worst_slack -min
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.txt
 
 write_db $build/9_final.odb
 write_def $build/9_final.def

@@ -6,15 +6,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Capacity held back on the lower layers, so that detailed routing finds room for pin access.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# Capacity held back on the lower layers for pin access. With 0.45 and 0.35 on met1 and met2,
+# met2 was asked for 121% of its tracks and met4 for 97%, so only a little is held back.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.0
 
 set reports $build/reports
 file mkdir $reports
-global_route -congestion_iterations 50 -congestion_report_file $reports/7_grt_congestion.rpt -verbose
+# A first pass goes on to detailed routing with what overflow is left, so that its faults are seen.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/7_grt_congestion.rpt -verbose
 
 # antennas, with diodes
 estimate_parasitics -global_routing
