@@ -74,7 +74,7 @@ proc serpentine {insts direction} {
     }
     lappend keyed [list $row $along $inst]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # Eight stripes of equal flop count from west to east. Each chain runs north along the west half

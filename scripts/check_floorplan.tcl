@@ -4,6 +4,8 @@ set halo 5.0
 set signal_layers {met1 met2 met3 met4}
 set chain_count 8
 set chain_spread_limit 5.0
+# mean step between neighbours on a chain; 10,900 flops on 1.83 mm2 stand about 13 um apart
+set chain_step_limit 40.0
 set failures 0
 
 # A miss listed in signoff/pending under the check's key is reported and does not fail the run.
@@ -499,6 +501,24 @@ result scan_balance [expr {[llength $indices] == $chain_count && $outputs == $ch
                            $spread <= $chain_spread_limit}] \
   [format "%d of %d chains traced, %d scan_out ports, %d to %d flops, spread %.2f%%, limit %.1f%%" \
     [dict size $chains] $chain_count $outputs $shortest $longest $spread $chain_spread_limit]
+
+# order along the chains, as the mean distance between neighbours
+set steps 0
+set distance 0.0
+foreach members [dict values $chains] {
+  set previous ""
+  foreach element $members {
+    set box [$element getBBox]
+    if {$previous ne ""} {
+      set distance [expr {$distance + [um [expr {abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]]}]
+      incr steps
+    }
+    set previous $box
+  }
+}
+set mean_step [expr {$steps > 0 ? $distance / $steps : 1e9}]
+result scan_order [expr {$steps > 0 && $mean_step <= $chain_step_limit}] \
+  [format "mean step %.1f um over %d neighbours, limit %.1f um" $mean_step $steps $chain_step_limit]
 
 # Every change of clock port between neighbours needs a lock-up latch, and every lock-up latch
 # must open on the clock of the flop ahead of it, polarity included.
