@@ -80,9 +80,9 @@ stitch: $(BUILD)/4_stitch.odb
 $(eval $(call stamp,5_dpl.odb,$(BUILD)/4_stitch.odb $(FUNC_SDC) $(COMMON_TCL) flow/dpl.tcl))
 $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.odb.inputs
 	$(call RUN_STAGE,dpl)
-$(BUILD)/placement.png: $(BUILD)/5_dpl.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/logs/picture.log flow/picture.tcl
-place: $(BUILD)/5_dpl.odb $(BUILD)/placement.png
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -log $(BUILD)/logs/picture_$*.log flow/picture.tcl
+place: $(BUILD)/5_dpl.odb $(BUILD)/5_dpl.png
 
 # clock trees, then timing repair at both corners
 $(eval $(call stamp,6_cts.odb,$(BUILD)/5_dpl.odb $(FUNC_SDC) $(COMMON_TCL) flow/cts.tcl flow/clock_tree.tcl))
@@ -109,7 +109,7 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.odb.inputs
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/gds.sh
 	flow/gds.sh $(BUILD)
 	CHECK_STAGE=9_final $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/timing_9_final.log flow/timing_check.tcl
-route: $(BUILD)/9_final.gds
+route: $(BUILD)/9_final.gds $(BUILD)/9_final.png
 
 # checks of a placed database, the latest one by default
 PLACED ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/4_stitch.odb $(BUILD)/5_dpl.odb))
@@ -146,9 +146,10 @@ ci-flow:
 
 .PHONY: cases ci ci-function ci-flow
 
-# four-state check of the control outputs after reset, on the synthesized netlist
-xprop: $(BUILD)/1_synth.v
-	NETLIST=$(abspath $(BUILD)/1_synth.v) scripts/xprop.sh
+# four-state check of the control outputs after reset, on the synthesized netlist by default
+XPROP_NETLIST ?= $(BUILD)/1_synth.v
+xprop: $(XPROP_NETLIST)
+	NETLIST=$(abspath $(XPROP_NETLIST)) scripts/xprop.sh
 
 # scan shift through every chain of a gate-level netlist
 NETLIST ?= $(BUILD)/9_final.v
@@ -172,9 +173,13 @@ signoff:
 	status=0; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/9_final.odb || status=1; \
 	$(MAKE) measure || status=1; \
-	$(MAKE) xprop || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(BUILD)/9_final.v || status=1; \
 	$(MAKE) scan-sim NETLIST=$(BUILD)/9_final.v || status=1; \
 	$(SIGNOFF) run signoff/gsic.toml -j 8 --out build/signoff/full || status=1; \
 	exit $$status
 
-.PHONY: xprop scan-sim measure signoff
+# the README's layout picture, scaled down from the final stage's
+picture: $(BUILD)/9_final.png
+	convert $< -resize 640x -colors 64 runs/layout.png
+
+.PHONY: xprop scan-sim measure signoff picture

@@ -7,7 +7,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 set reports $build/reports
 # The router stops after 12 rounds, so that a first pass over a congested layout ends within hours.
-detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route -output_drc $reports/8_route_drc.rpt \
   -droute_end_iter 12 -verbose 1
 check_antennas -report_file $reports/8_route_antennas.txt
 write_db $build/8_route.odb

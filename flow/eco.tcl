@@ -66,7 +66,7 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/8_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+detailed_route -output_drc $reports/8_eco_drc.rpt
 utl::report "eco: [llength $changed] cells added or resized"
 write_db $build/8_eco.odb
 lassign [check_timing 8_eco] violators hold_violators

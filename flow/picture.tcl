@@ -1,4 +1,5 @@
-read_db $::env(BUILD_DIR)/5_dpl.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "5_dpl"}]
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # about 1000 pixels across
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
@@ -15,5 +16,5 @@ set view {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 }
-append view "save_image -resolution $resolution $::env(BUILD_DIR)/placement.png\n"
+append view "save_image -resolution $resolution $::env(BUILD_DIR)/$stage.png\n"
 gui::show $view false
