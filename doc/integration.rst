@@ -8,10 +8,10 @@ and what it receives. Ports and registers are in ``doc/interface.rst``.
 Views
 -----
 
-``make views`` writes, for each revision, the GDS, the LEF abstract, Liberty
-timing models at the slow, typical and fast corners, the final netlist, the
-SPEF of each corner and the SDC of each mode, together with a comparison of
-the pin positions against the base. The SRAM macros have a typical timing view
+Each revision is handed over as the GDS, the LEF abstract, Liberty timing
+models at the slow, typical and fast corners, the final netlist, the SPEF of
+each corner and the SDC of each mode, together with a comparison of the pin
+positions against the base. The target that writes them is not built yet. The SRAM macros have a typical timing view
 only, so every figure that rests on them is an estimate.
 
 Edges and pins

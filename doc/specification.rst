@@ -431,7 +431,7 @@ four gaps.
    * - macro area, 4 x 683.10 x 416.54 + 2 x 479.78 x 397.50 um
      - 1.520 mm2
    * - expected cell area (0.638 mm2 synthesized, scan, taps, 8% for tree and repair)
-     - 0.786 mm2, an estimate until the first routed run
+     - 0.786 mm2 (the first routed run measured 0.795 mm2)
    * - free area at 43%
      - 1.828 mm2
    * - core, 1.5:1
@@ -456,3 +456,10 @@ The grid has met1 rails along the rows, met4 straps over the rows and never
 over the macros, and met5 straps over the whole core. The met5 straps join the
 macros' met4 supply pins and are the block's supply pins. Signals use met1 to
 met4 only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8b7d45b, after the first full pass through the
+layout. A later change to it needs a reason from a report, a review or a
+failing test, given in its commit.

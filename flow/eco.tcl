@@ -15,9 +15,16 @@ proc check_timing {stage} {
 
 lassign [check_timing 8_route] violators hold_violators
 utl::report "eco: $violators setup and $hold_violators hold endpoints miss on the routed database"
-if {$violators == 0 && $hold_violators == 0} {
+
+# An ECO mends the last misses of a finished route. Over more than 100 router markers
+# the routing itself is not finished, and the database is taken as it is.
+set handle [open $reports/8_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+utl::report "eco: $markers router markers"
+if {($violators == 0 && $hold_violators == 0) || $markers > 100} {
   file copy -force $build/8_route.odb $build/8_eco.odb
-  return
+  exit
 }
 
 # Misses left on the routed database are mended in place, timed on its extracted parasitics.

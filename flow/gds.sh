@@ -17,7 +17,7 @@ klayout -zz -rd design_name=gsic \
   -rd in_def="$build/9_final.def" \
   -rd in_files="$platform/gds/sky130_fd_sc_hd.gds $sram_gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $sram_gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds" \
   -rd seal_file="" \
-  -rd out_file="$build/9_final.gds.tmp" \
+  -rd out_file="$build/9_final.tmp.gds" \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" > "$build/logs/gds.log" 2>&1 || { tail -20 "$build/logs/gds.log"; exit 1; }
@@ -27,4 +27,4 @@ if grep -qi "warning" "$build/logs/gds.log"; then
   grep -i "warning" "$build/logs/gds.log" | head -20
   exit 1
 fi
-mv "$build/9_final.gds.tmp" "$build/9_final.gds"
+mv "$build/9_final.tmp.gds" "$build/9_final.gds"

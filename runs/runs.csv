@@ -8,3 +8,6 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 7,07_lane_count.rst,flat,synthesis,104116,,,,,,,,,LANES = 3 for the lane count; not placed
 8,08_repeated_runs.rst,flat,detailed placement,89374,0.738,2241.12 x 1496.00,40.2,0.22,0.00,-0.43,,,repeat of run 5 in the work tree
 9,08_repeated_runs.rst,flat,detailed placement,89374,0.743,2241.12 x 1496.00,40.5,0.36,0.00,-0.43,,,copy of the repository with an empty HOME
+10,10_clock_tree.rst,flat,clock tree,,,2241.12 x 1496.00,,,,,,,trials of the clock tree on run 9's stitched database; placement parasitics
+11,11_first_full_pass.rst,flat,global route,,,2241.12 x 1496.00,,,,,133250,,scan chains ordered by x first; 12.44 m of wire after 30 rounds
+12,11_first_full_pass.rst,flat,GDS,129399,0.795,2241.12 x 1496.00,43.36,-1.773,-205.2,-0.069,0,19404,detailed routing stopped after four rounds; slack from sign-off on extracted parasitics
