@@ -103,6 +103,35 @@ from nets that the router detoured around its unfinished regions. Two scan
 inputs reach their first flop without a port buffer, because global placement
 buffered only the ports that had loads before stitching.
 
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gsic.toml -j 10`` on run 12's database and GDS (folder
+``build/signoff/full``). These checks had finished when this record was
+written; drc and lvs were still running and are not judged here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, size, structure, bench, crossings, equiv, placement, coverage, grid, parasitics, corners, macros, exceptions, constrained, sdc, power, ir, gatesim, mutants
+   * - fail
+     - antenna (304 nets), electrical (1,867 slew and 148 capacitance misses at ss, two unbuffered scan inputs), slack (setup -1.773 ns, hold -0.069 ns), clocks (clock-pin slew 629 ps at tt against 150 ps, port-register skew 0.84 ns at ss), routing (11,964 met1 shorts, 7,692 met1 spacing faults and the rest), rtl
+   * - not applicable
+     - frozen, rebuilt
+
+The static drop read 0.04% on VDD and 0.05% on VSS with every met5 pin shape
+fed, so it says little about the 3% limit until the top's real feed points are
+given. The rtl check found 4,015 of 10,974 register next states, 7 outputs and
+58 macro inputs differing from the RTL, with 247 RTL registers (the lanes'
+``entry_tag`` arrays among them) without a partner in the netlist. The bench
+passes on the RTL and gatesim on both netlists, and equiv proves the final
+netlist equal to the synthesized one, so the cause lies between the RTL and
+synthesis and has not been found yet. The clock-pin slew shows that leaves of
+20 sinks over long spans are too weak for the 150 ps limit at tt.
+
 Not done in this pass
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -111,5 +140,4 @@ not run on the final netlist in this pass. ``make xprop`` on the stitched
 netlist (run 12's repaired database) fails: ``scan_out`` shows the last flop of
 its chain, which has no reset, so it is unknown after reset in functional mode.
 The next pass gates each ``scan_out`` with ``test_mode`` in the stitching
-stage. Sign-off checks that had not finished when this record was written are
-listed in the closing line below.
+stage. Sign-off's drc and lvs had not finished when this record was written.
