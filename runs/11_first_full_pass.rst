@@ -107,8 +107,12 @@ Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/gsic.toml -j 10`` on run 12's database and GDS (folder
-``build/signoff/full``). These checks had finished when this record was
-written; drc and lvs were still running and are not judged here.
+``build/signoff/full``) ended after 25 minutes with::
+
+    SIGNOFF FAIL gsic (not signed off): 21 passed; failed: rtl, routing, antenna, drc,
+    lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+    figures: cell_area_um2=7.6536e+05 wire_length_um=4.222e+06 power_mw=93.161
+    setup_slack_ns=-1.7733 hold_slack_ns=-0.068951
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +122,9 @@ written; drc and lvs were still running and are not judged here.
    * - pass
      - lock, design, size, structure, bench, crossings, equiv, placement, coverage, grid, parasitics, corners, macros, exceptions, constrained, sdc, power, ir, gatesim, mutants
    * - fail
-     - antenna (304 nets), electrical (1,867 slew and 148 capacitance misses at ss, two unbuffered scan inputs), slack (setup -1.773 ns, hold -0.069 ns), clocks (clock-pin slew 629 ps at tt against 150 ps, port-register skew 0.84 ns at ss), routing (11,964 met1 shorts, 7,692 met1 spacing faults and the rest), rtl
+     - drc (m1.2 5,555, m2.2 888, m1.7 239, m3.2 132 and eight smaller rules), lvs (1,115 shorts), record (no row in ``runs/signoff.csv`` yet), antenna (304 nets), electrical (1,867 slew and 148 capacitance misses at ss, two unbuffered scan inputs), slack (setup -1.773 ns, hold -0.069 ns), clocks (clock-pin slew 629 ps at tt against 150 ps, port-register skew 0.84 ns at ss), routing (11,964 met1 shorts, 7,692 met1 spacing faults and the rest), rtl
    * - not applicable
-     - frozen, rebuilt
+     - frozen, rebuilt, levels, faults
 
 The static drop read 0.04% on VDD and 0.05% on VSS with every met5 pin shape
 fed, so it says little about the 3% limit until the top's real feed points are
@@ -140,4 +144,5 @@ not run on the final netlist in this pass. ``make xprop`` on the stitched
 netlist (run 12's repaired database) fails: ``scan_out`` shows the last flop of
 its chain, which has no reset, so it is unknown after reset in functional mode.
 The next pass gates each ``scan_out`` with ``test_mode`` in the stitching
-stage. Sign-off's drc and lvs had not finished when this record was written.
+stage. ``make measure`` ran as a separate command. ``make signoff`` has not been run
+from an empty build folder yet.
