@@ -142,6 +142,40 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# An unread input got no port buffer at the floorplan, so one is added here beside its pin.
+proc buffered_input {name} {
+  set block [ord::get_db_block]
+  set net [port_net $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  set label [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "${label}_port_buffer"]
+  set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  utl::report "stitch: port buffer added on $name"
+  return $buffered
+}
+
+# scan_out is held low in functional mode, as in the RTL, so it never shows a flop without reset
+set test_mode_net [buffered_input test_mode]
+set and_master [$db findMaster sky130_fd_sc_hd__and2_1]
+
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set lockups 0
 set clk_cfg_net [port_net clk_cfg]
@@ -152,15 +186,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
   }
 
-  # scan in
-  set in_net [port_net "scan_in\[$chain\]"]
-  foreach iterm [$in_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} {
-      set in_net [[$inst findITerm X] getNet]
-    }
-  }
-  set previous $in_net
+  set previous [buffered_input "scan_in\[$chain\]"]
   set previous_domain ""
   foreach inst $members {
     set domain [expr {[lsearch -exact $cfg_part $inst] >= 0 ? "clk_cfg" : "clk_core"}]
@@ -213,14 +239,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy $tie
     }
   }
-  set last_q [output_net [lindex $members end]]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect [output_net [lindex $members end]]
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
   if {$sink ne ""} {
+    $gate setLocation {*}[[$sink getInst] getLocation]
     $sink disconnect
-    $sink connect $last_q
+    $sink connect $gated
   } else {
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    $gate setLocation [$pin xMin] [[$block getCoreArea] yMin]
     $port disconnect
-    $port connect $last_q
+    $port connect $gated
   }
+  $gate setPlacementStatus PLACED
   if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
     odb::dbNet_destroy $out_net
   }

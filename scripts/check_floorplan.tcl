@@ -443,7 +443,19 @@ foreach index $indices {
     lappend chain_problems "no port scan_out\[$index\]"
     continue
   }
-  lassign [scan_source [$bterm getNet]] element latches problem
+  # scan_out passes an AND with test_mode, so it stays low in functional mode
+  lassign [driver_of [$bterm getNet]] kind driver
+  if {$kind ne "pin" || ![regexp {__and2_} [[[$driver getInst] getMaster] getName]]} {
+    lappend chain_problems "scan_out\[$index\] not gated by test_mode"
+    continue
+  }
+  set gate [$driver getInst]
+  lassign [driver_of [[$gate findITerm B] getNet]] kind enable inverters
+  if {$kind ne "port" || $enable ne "test_mode" || $inverters % 2} {
+    lappend chain_problems "scan_out\[$index\] gated by [element_name $enable] instead of test_mode"
+    continue
+  }
+  lassign [scan_source [[$gate findITerm A] getNet]] element latches problem
   if {$problem ne "" || ![string match *_p_odb__dbInst $element]} {
     lappend chain_problems "scan_out\[$index\] [expr {$problem eq "" ? "driven by $element" : $problem}]"
     continue
