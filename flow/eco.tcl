@@ -8,13 +8,14 @@ proc check_timing {stage} {
   exec env CHECK_STAGE=$stage openroad -exit -no_init -threads $::env(THREADS) -log $build/logs/timing_$stage.log \
     $::env(PROJECT_ROOT)/flow/timing_check.tcl
   set handle [open $reports/${stage}_violators.txt]
-  lassign [read $handle] - setup - hold
+  lassign [read $handle] - setup - hold - slew - capacitance
   close $handle
-  return [list $setup $hold]
+  return [list $setup $hold [expr {$slew + $capacitance}]]
 }
 
-lassign [check_timing 8_route] violators hold_violators
-utl::report "eco: $violators setup and $hold_violators hold endpoints miss on the routed database"
+lassign [check_timing 8_route] violators hold_violators electrical
+utl::report "eco: $violators setup and $hold_violators hold endpoints miss on the routed database,\
+  $electrical pins over a slew or capacitance limit"
 
 # An ECO mends the last misses of a finished route. Over more than 100 router markers
 # the routing itself is not finished, and the database is taken as it is.
@@ -22,7 +23,7 @@ set handle [open $reports/8_route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 utl::report "eco: $markers router markers"
-if {($violators == 0 && $hold_violators == 0) || $markers > 100} {
+if {($violators == 0 && $hold_violators == 0 && $electrical == 0) || $markers > 100} {
   file copy -force $build/8_route.odb $build/8_eco.odb
   exit
 }
@@ -43,6 +44,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if {$electrical > 0} {
+  repair_design
+}
 if {$hold_violators > 0} {
   repair_timing -hold -hold_margin 0.02
 }
@@ -76,5 +80,6 @@ global_route -end_incremental
 detailed_route -output_drc $reports/8_eco_drc.rpt
 utl::report "eco: [llength $changed] cells added or resized"
 write_db $build/8_eco.odb
-lassign [check_timing 8_eco] violators hold_violators
-utl::report "eco: $violators setup and $hold_violators hold endpoints miss after the ECO"
+lassign [check_timing 8_eco] violators hold_violators electrical
+utl::report "eco: $violators setup and $hold_violators hold endpoints miss after the ECO,\
+  $electrical pins over a slew or capacitance limit"

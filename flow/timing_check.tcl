@@ -10,7 +10,6 @@ set spef $build/$::env(CHECK_STAGE).spef
 write_spef $spef
 read_spef $spef
 
-
 set reports $build/reports
 foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
@@ -23,5 +22,6 @@ report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$::env(CHECK_STAGE)_electrical.txt
 set handle [open $reports/$::env(CHECK_STAGE)_violators.txt w]
-puts $handle "setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
+puts $handle "setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]\
+  slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 close $handle
