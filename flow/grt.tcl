@@ -6,14 +6,36 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Capacity held back on the lower layers for pin access. With only 0.20 and 0.10 on met1 and
-# met2 (run 12), global routing packed met1 across the middle of the channel and the detailed
-# router was left with 11,964 met1 shorts there; the scan order fixed since run 11 no longer
-# asks met2 for more than its tracks, so pin access gets its share back.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# Capacity held back for pin access. The strips, the gaps between the SRAMs and the margins
+# carry every net to the macros' write pins and to the edge pins, and with 0.45 and 0.35 on
+# met1 and met2 there they overflowed by 3,128 (run 13a). The channel between the macros' outer
+# edges, where run 12's router left 11,964 met1 shorts at 0.20 and 0.10, holds back more: its
+# region adjustment comes on top of the layer's, for about 0.40 on met1 and 0.30 on met2.
+# With 0.45 and 0.35 there, 209 overflows were left at the channel's ends (run 13a).
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.0
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel [list [$core xMax] [$core yMin] [$core xMin] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign $channel left bottom right top
+  if {[$box yMax] < $middle} {
+    set bottom [expr {max($bottom, [$box yMax])}]
+  } else {
+    set top [expr {min($top, [$box yMin])}]
+  }
+  set channel [list [expr {min($left, [$box xMin])}] $bottom [expr {max($right, [$box xMax])}] $top]
+}
+set channel [lmap value $channel {ord::dbu_to_microns $value}]
+set_global_routing_region_adjustment $channel -layer met1 -adjustment 0.25
+set_global_routing_region_adjustment $channel -layer met2 -adjustment 0.22
+utl::report "grt: channel [join $channel { }] um"
 
 set reports $build/reports
 file mkdir $reports
