@@ -38,7 +38,8 @@ $(BUILD)/sram/.done: $(BUILD)/sram.inputs
 	touch $@
 
 # synthesis
-$(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_views.sh))
+$(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_views.sh \
+  flow/constant_flops.tcl flow/constant_flops_map.v))
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.v.inputs $(BUILD)/sram/.done
 	rm -rf $(BUILD)/orfs
 	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(BUILD)/logs/1_synth.log; exit 1)

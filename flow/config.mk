@@ -25,7 +25,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No FSM extraction: recoded state registers lose their names, and with them their partners in
+# the register-by-register comparison with the RTL (247 RTL registers unpartnered, run 12).
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/constant_flops.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 12660
 
 # Enable flops have no scan twin of the same cost, so enables are built from a mux and a dfxtp.
