@@ -377,8 +377,11 @@ of its ends lie near the scan pins on the south edge. The 42 clk_cfg flops
 lie under RES0 and open the chain of their stripe, followed by one lock-up
 latch (``sky130_fd_sc_hd__dlxtn_1``, enabled while clk_cfg is low) ahead of
 that chain's clk_core flops. No chain ends on the first stage of a reset
-synchronizer. ``build/flow/reports/scan_chains.txt`` lists each chain's
-length and its first and last flop.
+synchronizer. Each ``scan_out`` is the last flop's output through an AND gate
+with ``test_mode``, so that it stays low in functional mode as in the RTL, and
+every ``scan_in`` and ``test_mode`` has a port buffer.
+``build/flow/reports/scan_chains.txt`` lists each chain's length and its first
+and last flop.
 
 Clock trees
 ~~~~~~~~~~~
