@@ -386,19 +386,22 @@ and last flop.
 Clock trees
 ~~~~~~~~~~~
 
-The clk_core trunk runs from its pin straight up the gap west of RES0 to a
-root buffer in the middle of the channel. Below the root the tree has trunk,
-spine, branch and leaf buffers (clkbuf_16, leaves clkbuf_8), each group cut by
-halving the positions of its sinks. Free registers and the macro clock pins
-hang on leaves of up to 20 sinks. A clock gate (resized to sdlclkp_4) with up
-to 16 registers drives them itself and hangs on a branch. A gate with up to
-ten leaves of its own hangs on a spine, and a larger one drives a buffer beside
-it, which carries the gate's own branches, and hangs on the root. Every
-register is therefore four or five cells below the root. The clk_cfg tree is
-built the same way from a root among its registers, and then delayed by
-clkbuf_4 cells at its pin to the mean latency of clk_core, because the two
-clocks are synchronous. The targets are 3.5 ns of insertion at ss and 0.6 ns of
-skew on each clock.
+Each clock has its own tree, built by ``flow/clock_tree.tcl`` from its
+registers up. The root is a clkinv_16 in the first row at the clock pin, so
+that the port drives almost no wire, and it drives clkinv_16 top cells, each
+cut at 350 fF. Below the top, four levels of clkbuf_16 are cut by estimated
+load (80, 250, 300 and 400 fF from the registers up, counting 0.2 fF for each
+micron of spanning tree), each group halved along its longer side, and no
+buffer stands on a macro. The 80 fF leaves hold the clock-pin slew near
+120 ps at tt. A clock gate (resized to sdlclkp_4) counts as one level. Its
+subtree is built first, its last level stands beside it, and the gate joins
+the free tree at the level that matches its depth, so that gated and free
+registers lie below the same number of cells. Two balancing passes then add
+clkbuf_4 delay cells ahead of early subtrees, up to 0.25 ns below the latest
+register. The clk_cfg tree is built the same way and delayed by clkbuf_4
+cells at its pin to within 0.3 ns of the mean latency of clk_core, because
+the two clocks are synchronous. The targets are 3.5 ns of insertion at ss and
+0.6 ns of skew on each clock.
 
 Floorplan
 ---------
