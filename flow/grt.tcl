@@ -11,7 +11,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # met1 and met2 there they overflowed by 3,128 (run 13a). The channel between the macros' outer
 # edges, where run 12's router left 11,964 met1 shorts at 0.20 and 0.10, holds back more: its
 # region adjustment comes on top of the layer's, for about 0.40 on met1 and 0.30 on met2.
-# With 0.45 and 0.35 there, 209 overflows were left at the channel's ends (run 13a).
+# With 0.45 and 0.35 there, 209 overflows were left at the channel's ends (run 13a), and with
+# the region out to the macros' edges, 138 at the mouths of the gaps and at the ends (run 13),
+# so the region stops 50 um short of them.
 set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.05
@@ -32,7 +34,10 @@ foreach inst [$block getInsts] {
   }
   set channel [list [expr {min($left, [$box xMin])}] $bottom [expr {max($right, [$box xMax])}] $top]
 }
-set channel [lmap value $channel {ord::dbu_to_microns $value}]
+set inset [ord::microns_to_dbu 50]
+lassign $channel left bottom right top
+set channel [lmap value [list [expr {$left + $inset}] [expr {$bottom + $inset}] [expr {$right - $inset}] \
+  [expr {$top - $inset}]] {ord::dbu_to_microns $value}]
 set_global_routing_region_adjustment $channel -layer met1 -adjustment 0.25
 set_global_routing_region_adjustment $channel -layer met2 -adjustment 0.22
 utl::report "grt: channel [join $channel { }] um"
