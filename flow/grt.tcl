@@ -58,6 +58,24 @@ if {$overflow > 0} {
   error "grt: $overflow overflows left after global routing"
 }
 
+# Timing is repaired again on global-route parasitics, which read 1.3 ns worse than the
+# placement estimate on long nets (run 13). Moved and new cells are routed incrementally.
+# As in the repair stage, scan_en is left free for hold.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -global_routing
+report_tns
+report_wns
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+
 # antennas, with diodes
 estimate_parasitics -global_routing
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
