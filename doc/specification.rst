@@ -389,19 +389,24 @@ Clock trees
 Each clock has its own tree, built by ``flow/clock_tree.tcl`` from its
 registers up. The root is a clkinv_16 in the first row at the clock pin, so
 that the port drives almost no wire, and it drives clkinv_16 top cells, each
-cut at 350 fF. Below the top, four levels of clkbuf_16 are cut by estimated
-load (80, 250, 300 and 400 fF from the registers up, counting 0.2 fF for each
-micron of spanning tree), each group halved along its longer side, and no
-buffer stands on a macro. The 80 fF leaves hold the clock-pin slew near
-120 ps at tt. A clock gate (resized to sdlclkp_4) counts as one level. Its
-subtree is built first, its last level stands beside it, and the gate joins
-the free tree at the level that matches its depth, so that gated and free
-registers lie below the same number of cells. Two balancing passes then add
-clkbuf_4 delay cells ahead of early subtrees, up to 0.25 ns below the latest
-register. The clk_cfg tree is built the same way and delayed by clkbuf_4
-cells at its pin to within 0.3 ns of the mean latency of clk_core, because
-the two clocks are synchronous. The targets are 3.5 ns of insertion at ss and
-0.6 ns of skew on each clock.
+cut at 350 fF and drawn 45% of the way from its group towards the root. Below
+the top, four levels are cut by estimated load (80, 250, 300 and 300 fF from
+the registers up, counting 0.2 fF for each micron of spanning tree), each
+group halved along its longer side, and no cell stands on a macro. The two
+lower levels are inverters (clkinv_8 leaves, clkinv_16 above them) and the two
+upper ones clkbuf_16, so that the registers see the true clock. The 80 fF
+leaves hold the clock-pin slew near 120 ps at tt.
+
+A clock gate (resized to sdlclkp_4) drives only a clkinv_16 beside it, or a
+clkbuf_16 that carries several, and clkinv_8 leaves among its registers below
+those. It joins the free tree in place of its third or fourth level, so that
+gated and free registers lie below the same number of cells, and never hangs
+on an inverter level. Three balancing passes then add clkbuf_4 delay cells
+ahead of early subtrees, up to 0.15 ns below the latest register. The clk_cfg
+tree is built the same way and delayed by clkbuf_4 cells at its pin to within
+0.3 ns of the mean latency of clk_core, because the two clocks are
+synchronous. The targets are 3.5 ns of insertion at ss and 0.6 ns of skew on
+each clock.
 
 Floorplan
 ---------

@@ -3,11 +3,17 @@
 set clock_wire_cap 0.20
 set clock_tree_master sky130_fd_sc_hd__clkbuf_16
 set clock_tree_inverter sky130_fd_sc_hd__clkinv_16
+set clock_leaf_inverter sky130_fd_sc_hd__clkinv_8
 set clock_tree_depth 5
-set clock_tree_loads {80 250 300 400}
+set clock_tree_loads {80 250 300 300}
 set clock_tree_counts {40 20 20 20}
-set clock_gate_load 120
+
+# The two lowest levels are inverters, as are the top and the root. A clock gate must see the
+# true clock, so it never hangs on level 0 or 1, and the two inverters below each gate restore
+# the polarity for its registers.
+set clock_tree_masters [list $clock_leaf_inverter $clock_tree_inverter $clock_tree_master $clock_tree_master]
 set clock_top_load 350
+set clock_top_pull 0.45
 
 proc pin_capacitance {iterm} {
   global pin_capacitances
@@ -157,7 +163,8 @@ proc drive_groups {groups master prefix} {
 }
 
 proc build_clock_tree {port root_location} {
-  global clock_tree_master clock_tree_inverter clock_gate_load clock_top_load clock_tree_macros clock_tree_depth
+  global clock_tree_master clock_tree_masters clock_tree_inverter clock_leaf_inverter clock_top_load clock_tree_macros
+  global clock_tree_depth clock_top_pull
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set clock_tree_macros {}
@@ -193,31 +200,30 @@ proc build_clock_tree {port root_location} {
       }
     }
     set gate_item [sink_item $gate]
-    set origin [list {*}[lrange $gate_item 0 1] {} 0.0]
-    set depth 0
+    set origin [lrange $gate_item 0 1]
 
-    # A gate that drives registers itself is held to 35 fF for the slew at the typical corner.
-    # The gate is a much weaker driver than a buffer, so its last level stands beside it.
-    while {[llength $items] > 16 || [load_of [concat $items [list $origin]]] > ($depth == 0 ? 35 : $clock_gate_load)} {
-      if {[llength $items] == 1 || $depth == $clock_tree_depth - 3} {
-        set items [drive_groups [split_groups $items $clock_top_load 1000] $clock_tree_master ${port}_gated$depth]
-        foreach item $items {
-          place_cell [[lindex $item 2] getInst] {*}[lrange $origin 0 1]
-        }
-        set items [lmap item $items {lreplace $item 0 1 {*}[lrange $origin 0 1]}]
-      } else {
-        set items [drive_groups [cut_level $items $depth] $clock_tree_master ${port}_gated$depth]
-      }
+    # Below a gate the clock runs through a pair of inverters, leaves among the registers and a
+    # second inverter beside the gate, so the gate itself only drives a short net. Gates with
+    # more than two such inverters get a buffer beside them as well.
+    set items [drive_groups [cut_level $items 0] $clock_leaf_inverter ${port}_gated0]
+    foreach item $items {
+      [lindex $item 2] connect $gated_net
+    }
+    set depth 1
+    while {$depth == 1 || [llength $items] > 2} {
+      set master [expr {$depth == 1 ? $clock_tree_inverter : $clock_tree_master}]
+      set items [drive_groups [split_groups $items $clock_top_load 1000] $master ${port}_gated$depth]
       foreach item $items {
+        place_cell [[lindex $item 2] getInst] {*}$origin
         [lindex $item 2] connect $gated_net
       }
+      set items [lmap item $items {lreplace $item 0 1 {*}$origin}]
       incr depth
     }
-    # a lone driver stands beside the gate
-    if {$depth > 0 && [llength $items] == 1} {
-      place_cell [[lindex $items 0 2] getInst] {*}[lrange $origin 0 1]
-    }
     incr depth
+    if {$depth >= $clock_tree_depth} {
+      error "clock gate [[$gate getInst] getName] needs a deeper tree"
+    }
     lappend joining($depth) $gate_item
     dict incr gate_depths $depth
   }
@@ -228,7 +234,7 @@ proc build_clock_tree {port root_location} {
     if {[info exists joining($depth)]} {
       set items [concat $items $joining($depth)]
     }
-    set items [drive_groups [cut_level $items $depth] $clock_tree_master ${port}_level$depth]
+    set items [drive_groups [cut_level $items $depth] [lindex $clock_tree_masters $depth] ${port}_level$depth]
   }
   if {[info exists joining($depth)]} {
     set items [concat $items $joining($depth)]
@@ -240,6 +246,15 @@ proc build_clock_tree {port root_location} {
   set root [lindex [drive_groups [list $top] $clock_tree_inverter ${port}_root] 0 2]
   if {$root_location ne ""} {
     place_cell [$root getInst] {*}$root_location
+
+    # The root net is much longer than any top net, so each top is drawn part of the way from
+    # its group towards the root to even out the two stages.
+    lassign $root_location root_x root_y
+    foreach item $top {
+      lassign $item x y iterm
+      place_cell [$iterm getInst] [expr {round($x + $clock_top_pull * ($root_x - $x))}] \
+        [expr {round($y + $clock_top_pull * ($root_y - $y))}]
+    }
   }
   $root connect $port_net
   utl::report [format "clock tree %s: %d free sinks, %d gates, %d buffer levels, gates by depth: %s" \
@@ -258,8 +273,8 @@ proc clock_input {cell} {
   return [get_pins -of_objects $cell -filter "is_clock"]
 }
 
-# Subtrees whose latest register is early get delay buffers at their input, from the top of the
-# tree down, until every register is within about half a step of the target.
+# Subtrees whose latest register is early get chains of delay cells at their input, from the top
+# of the tree down, until every register is within about half a step of the target.
 proc balance_clock_tree {clock target step master} {
   set block [ord::get_db_block]
   array set latest {}
@@ -300,14 +315,23 @@ proc balance_clock_tree {clock target step master} {
       set cell $parent($cell)
       set above [expr {$above + $added($cell)}]
     }
-    set stages [expr {round(($target - $latest($name) - $above) / $step)}]
     set inst [$block findInst $name]
-    if {$stages < 1 || $inst eq "NULL" || ![string match ${clock}_* $name]} {
+    if {$inst eq "NULL" || ![string match ${clock}_* $name]} {
       set added($name) 0.0
       continue
     }
-    set added($name) [expr {$stages * $step}]
+
+    # The last delay cell drives the input of the subtree, which on an inverter is up to 38 fF,
+    # so it is slower than the cells chained ahead of it.
     set input [$inst findITerm A]
+    set last [expr {$step + 0.006 * [pin_capacitance $input]}]
+    set missing [expr {$target - $latest($name) - $above}]
+    if {$missing < $last / 2} {
+      set added($name) 0.0
+      continue
+    }
+    set stages [expr {1 + max(0, round(($missing - $last) / $step))}]
+    set added($name) [expr {$last + ($stages - 1) * $step}]
     set net [$input getNet]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set delay_name ${clock}_delay_[incr ::clock_tree_count]

@@ -42,12 +42,12 @@ proc clock_arrivals {clock} {
   }]]
 }
 
-# Early subtrees of clk_core are delayed to 0.25 ns below its latest register, which leaves room
-# for a delay cell that turns out slower than the 0.3 ns it is counted at. A second pass mends
-# what the first missed.
+# Early subtrees of clk_core are delayed to 0.15 ns below its latest register. A clkbuf_4 in a
+# chain is counted at 0.25 ns. A delay cell takes load off its parent inverter, which then speeds
+# up the subtrees beside it, so later passes mend what the earlier ones moved.
 set latest [lindex [clock_arrivals clk_core] end]
-foreach pass {1 2} {
-  set delays [balance_clock_tree clk_core [expr {$latest - 0.25}] 0.3 sky130_fd_sc_hd__clkbuf_4]
+foreach pass {1 2 3} {
+  set delays [balance_clock_tree clk_core [expr {$latest - 0.15}] 0.25 sky130_fd_sc_hd__clkbuf_4]
   detailed_placement
   estimate_parasitics -placement
   set arrivals [clock_arrivals clk_core]
