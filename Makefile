@@ -98,10 +98,10 @@ cts: $(BUILD)/6_repair.odb
 $(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) flow/grt.tcl))
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 	$(call RUN_STAGE,grt)
-$(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl))
+$(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
-$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/timing_check.tcl))
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
 $(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))
