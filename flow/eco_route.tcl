@@ -23,5 +23,5 @@ foreach name [split [string trim [read $handle]] "\n"] {
 close $handle
 
 source $::env(PROJECT_ROOT)/flow/route_antennas.tcl
-route_with_antennas $reports/8_eco_drc.rpt $reports/8_eco_antennas.txt
+route_with_antennas $reports/8_eco_drc.rpt $reports/8_eco_antennas.txt $build/8_eco_before_antennas.odb
 write_db $build/8_eco.odb

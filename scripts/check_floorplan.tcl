@@ -244,18 +244,26 @@ set signal_bterms [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigT
 result floorplan_pins [expr {$counted == $signal_bterms}] "$counted of $signal_bterms signal pins belong to an interface"
 
 # layers: signal wires and pins on met1 to met4; met4 straps never over a macro; supply pins on met5
+# A routed wire is read with the wire decoder: every path, junction and via names its layer.
+set top_level [[[$block getTech] findLayer met4] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]
 set high_wires 0
+set wired_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+  incr wired_nets
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $layer_ops && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
 }
-result floorplan_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above met4"
+result floorplan_layers [expr {$high_wires == 0}] "$high_wires signal wire paths or vias above met4 in $wired_nets routed nets"
 
 set straps_over_macros 0
 set supply_pin_layers {}

@@ -23,6 +23,12 @@ class ScanError(Exception):
     pass
 
 
+def tcl_unescape(name):
+    """The chain report writes names as Tcl words: a backslash escapes the next character.
+    An instance name can hold a backslash of its own (constant flops from flow/constant_flops.tcl)."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def read_report(path):
     chains = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -38,8 +44,8 @@ def read_report(path):
             "flops": flops,
             "cfg": cfg,
             "lockups": lockups,
-            "first": match.group(5).replace("\\", ""),
-            "last": match.group(6).replace("\\", ""),
+            "first": tcl_unescape(match.group(5)),
+            "last": tcl_unescape(match.group(6)),
         }
     if sorted(chains) != list(range(CHAINS)):
         raise ScanError(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
