@@ -11,5 +11,6 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 10,10_clock_tree.rst,flat,clock tree,,,2241.12 x 1496.00,,,,,,,trials of the clock tree on run 9's stitched database; placement parasitics
 11,11_first_full_pass.rst,flat,global route,,,2241.12 x 1496.00,,,,,133250,,scan chains ordered by x first; 12.44 m of wire after 30 rounds
 12,11_first_full_pass.rst,flat,GDS,129399,0.795,2241.12 x 1496.00,43.36,-1.773,-205.2,-0.069,0,19404,detailed routing stopped after four rounds; slack from sign-off on extracted parasitics
-13,13_second_pass.rst,flat,detailed route,,,2241.12 x 1496.00,,-0.31,-1.37,-0.17,0,0,nofsm synthesis; tree of 359c87a; 114 antenna nets; ECO stopped on DRT-1231; slack on extracted parasitics from flow/timing_check.tcl
-14,13_second_pass.rst,flat,detailed route,,,2241.12 x 1496.00,-0.30,-2.54,,0,,tree of 9747926 on run 13's placement; slack at global route; stopped in detailed routing
+13,14_third_pass.rst,flat,GDS,134730,0.837,2241.12 x 1496.00,45.67,-0.622,-4.535,-0.075,0,0,ECO not applied; sign-off slack on its extraction; 114 antenna nets; routing and DRC deck and LVS pass; routed in 13_second_pass.rst
+14,14_third_pass.rst,flat,detailed route,,,2241.12 x 1496.00,,-0.30,-2.54,0.04,0,0,tree of 9747926; slack at global route; router reached 0 violations with 304 antenna nets; stopped in the first antenna round; no database kept
+13e,14_third_pass.rst,flat,ECO detailed route,,,2241.12 x 1496.00,,,,,,0,ECO trial on run 13 routed database: 203 hold and 40 design buffers; routed to 0 violations in 1 h 57 min; 143 antenna nets; stopped in the first antenna round; no timing after the ECO
