@@ -13,7 +13,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+# Nets over 600 um are buffered, with 20% margin on slew and capacitance. Long nets gathered
+# most of the antenna diodes (12,020 at global route in run 14, 15,721 in run 13's layout) and
+# the slew misses on them. Applied to run 14's repaired database as a trial, this pass added
+# 713 buffers on 632 long nets; at global route there were then 7,937 diodes and 17 nets left
+# over the ratio (12,020 and 66 before), WNS -0.23 ns and TNS -0.37 ns (-0.30 and -2.54),
+# hold +0.02 ns (+0.04), no overflow, for 1,915 um2 more area.
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.08 -max_utilization 70
 detailed_placement
