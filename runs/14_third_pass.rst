@@ -140,6 +140,43 @@ rounds) when the session's time for routing ran out. The stage writes its
 database only at its end, so nothing of run 14's detailed route was kept;
 commit cbfe944 now writes ``8_route_before_antennas.odb`` ahead of the rounds.
 
+Trial 14w: long nets buffered after the tree
+--------------------------------------------
+
+Run 14's repaired database (``6_repair.odb``) got one more pass,
+``repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20``
+(713 buffers on 632 nets over 600 um, 54 cells resized), and then the
+global-route stage of commit cbfe944 at six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Run 14
+     - Trial 14w
+   * - diodes added (five repair iterations)
+     - 12,020
+     - 7,937
+   * - nets still over the ratio
+     - 66 (65 SRAM inputs)
+     - 17 (all SRAM inputs)
+   * - setup WNS and TNS after repair
+     - -0.30 ns, -2.54 ns
+     - -0.23 ns, -0.37 ns
+   * - hold
+     - +0.04 ns
+     - +0.02 ns
+   * - overflow, wire
+     - 0, 5.84 m
+     - 0, 5.93 m
+   * - design area (macros included)
+     - 2,341,525 um2
+     - 2,343,440 um2
+
+The repair stage now makes this pass (commit 790d24d). It has not yet been
+through detailed routing. The SRAM inputs that stay over the ratio need a
+fix of their own, such as a driver placed next to each macro input pin.
+
 What the pass shows
 -------------------
 
