@@ -89,7 +89,7 @@ place: $(BUILD)/5_dpl.odb $(BUILD)/5_dpl.png
 $(eval $(call stamp,6_cts.odb,$(BUILD)/5_dpl.odb $(FUNC_SDC) $(COMMON_TCL) flow/cts.tcl flow/clock_tree.tcl))
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.odb.inputs
 	$(call RUN_STAGE,cts)
-$(eval $(call stamp,6_repair.odb,$(BUILD)/6_cts.odb $(FUNC_SDC) $(COMMON_TCL) flow/repair.tcl))
+$(eval $(call stamp,6_repair.odb,$(BUILD)/6_cts.odb $(FUNC_SDC) $(COMMON_TCL) flow/repair.tcl flow/sram_drivers.tcl))
 $(BUILD)/6_repair.odb: $(BUILD)/6_repair.odb.inputs
 	$(call RUN_STAGE,repair)
 cts: $(BUILD)/6_repair.odb

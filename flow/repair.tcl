@@ -20,6 +20,13 @@ estimate_parasitics -placement
 # over the ratio (12,020 and 66 before), WNS -0.23 ns and TNS -0.37 ns (-0.30 and -2.54),
 # hold +0.02 ns (+0.04), no overflow, for 1,915 um2 more area.
 repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+# A driver at each SRAM input (flow/sram_drivers.tcl). Trial 14d2 added the 338 drivers after
+# the long-net pass of trial 14w and legalized them (largest move 10.1 um): at global route
+# there were 5,420 diodes and no net over the ratio (7,937 and 17 in 14w), WNS -0.30 ns,
+# TNS -0.72 ns, hold -0.05 ns (-0.23, -0.37, +0.02). Before the global-route repair, slack
+# read -3.42 ns against -1.28 ns in 14w; that path has not been looked at yet.
+source $::env(PROJECT_ROOT)/flow/sram_drivers.tcl
+utl::report "repair: [place_sram_drivers sky130_fd_sc_hd__buf_4 10.0] SRAM input drivers"
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.08 -max_utilization 70
 detailed_placement
