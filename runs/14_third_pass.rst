@@ -174,8 +174,49 @@ global-route stage of commit cbfe944 at six threads:
      - 2,343,440 um2
 
 The repair stage now makes this pass (commit 790d24d). It has not yet been
-through detailed routing. The SRAM inputs that stay over the ratio need a
-fix of their own, such as a driver placed next to each macro input pin.
+through detailed routing.
+
+Trials 14d and 14d2: a driver at each SRAM input
+------------------------------------------------
+
+The SRAM inputs that stay over the ratio got a driver of their own: a buf_4
+placed 10 um outside the macro's edge nearest to each input pin, at the
+pin's position (``insert_buffer -load_pins``), 338 in all, then legalized
+(largest move 10.1 um), on trial 14w's database. In trial 14d the drivers
+were dont_touch, and the global-route repair stopped with
+``[ERROR RSZ-3006] Failed to insert buffer before loads for net net13479``
+after ``Load pin 'sram_driver_24614279/A' is dont_touch``. In trial 14d2 they
+were left free, and timing repair kept all 338:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Trial 14w
+     - Trial 14d2
+   * - diodes added (five repair iterations)
+     - 7,937
+     - 5,420
+   * - nets still over the ratio
+     - 17
+     - 0
+   * - slack before the global-route repair
+     - -1.28 ns (TNS -154.64)
+     - -3.42 ns (TNS -428.34)
+   * - setup WNS and TNS after repair
+     - -0.23 ns, -0.37 ns
+     - -0.30 ns, -0.72 ns
+   * - hold after repair
+     - +0.02 ns
+     - -0.05 ns
+   * - design area (macros included)
+     - 2,343,440 um2
+     - 2,339,512 um2
+
+The repair stage now places the drivers after the long-net pass (commit
+bb53443). Why slack before the global-route repair fell to -3.42 ns, and
+which hold path is left at -0.05 ns, has not been looked at; the next full
+run reads both from its global-route reports.
 
 What the pass shows
 -------------------
@@ -187,7 +228,8 @@ What the pass shows
   as long as the router's tail (30 to 60 minutes here), the diodes (15,721 in
   run 13) take 2.1 points of utilization and most of the slew misses sit on
   diode-laden long nets. The SRAM input nets on met4 break the rule by up to
-  3.4 times. Buffering those nets near the macro pins, or keeping their last
-  stretch below met4, would cut both the diodes and the rounds.
+  3.4 times. Buffering long nets (trial 14w) and a driver at each SRAM input
+  (trial 14d2) left no net over the ratio at global route with 5,420
+  diodes; whether that holds through detailed routing is for the next run.
 * The ECO's detailed route on a routed block of this size costs about two
   hours at six threads, which only a pass with several hours left can afford.

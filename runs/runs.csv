@@ -15,3 +15,4 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 14,14_third_pass.rst,flat,detailed route,,,2241.12 x 1496.00,,-0.30,-2.54,0.04,0,0,tree of 9747926; slack at global route; router reached 0 violations with 304 antenna nets; stopped in the first antenna round; no database kept
 13e,14_third_pass.rst,flat,ECO detailed route,,,2241.12 x 1496.00,,,,,,0,ECO trial on run 13 routed database: 203 hold and 40 design buffers; routed to 0 violations in 1 h 57 min; 143 antenna nets; stopped in the first antenna round; no timing after the ECO
 14w,14_third_pass.rst,flat,global route,,,2241.12 x 1496.00,,-0.23,-0.37,0.02,0,,trial: run 14 repaired database plus repair_design -max_wire_length 600; 7937 diodes and 17 antenna nets at global route
+14d2,14_third_pass.rst,flat,global route,,,2241.12 x 1496.00,,-0.30,-0.72,-0.05,0,,trial: 14w plus 338 SRAM input drivers; 5420 diodes and 0 antenna nets at global route; 14d with dont_touch drivers stopped with RSZ-3006
