@@ -135,8 +135,8 @@ no violation after 29 rounds in 2 h 36 min::
     760. 533. 246. 198. ... 41. 40. 7. 7. 4. 4. 0.
 
 with 304 nets over the antenna ratio. The first antenna round added 2,518
-diodes and reopened 24,262 violations, and was still converging (933 after ten
-rounds) when the session's time for routing ran out. The stage writes its
+diodes and reopened 24,262 violations; it was at 250 after sixteen rounds
+(933 after ten, 303 after twelve) when it was stopped for time. The stage writes its
 database only at its end, so nothing of run 14's detailed route was kept;
 commit cbfe944 now writes ``8_route_before_antennas.odb`` ahead of the rounds.
 
