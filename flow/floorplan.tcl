@@ -10,10 +10,15 @@ add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 
-# Standard-cell area expected after scan, tree and repair, taps included (um2).
-# Synthesis gave 0.638 mm2 of cells. Scan adds 0.070 mm2, taps about 0.02 mm2, and tree and repair about 8%.
-set cell_area 786000.0
+# Standard-cell area expected in the final layout, taps included (um2), for 43% utilization.
+# Run 13's final database (make measure) held 837,218 um2, of which 39,340 um2 were 15,721 antenna
+# diodes. The repair stage since buffers long nets (trial 14w: +1,915 um2) and drives each SRAM
+# input (338 buf_4, 2,537 um2); with both, trial 14d2 needed 5,420 diodes (13,563 um2) at global route.
+set run13_cell_area 837218.0
+set run13_diode_area 39340.0
+set cell_area [expr {$run13_cell_area - $run13_diode_area + 1915.0 + 338 * 7.5072 + 5420 * 2.5024}]
 set utilization 0.43
+utl::report [format "floorplan: %.0f um2 of cells expected at %.0f%%" $cell_area [expr {100 * $utilization}]]
 
 # macro row
 set corr_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]

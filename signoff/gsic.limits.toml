@@ -2,6 +2,7 @@ kind = "block"
 kit = "sky130hd"
 
 # planned size: about 36,000 cells, held at twice that as a ceiling
+# the first synthesis gave about 90,000 cells at two lanes, inside the 1.5 size ratio
 cells = 72000
 
 [limits]
@@ -98,3 +99,9 @@ max = 329
 [[goal]]
 figure = "bench_group_turnaround_cycles"
 max = 72
+
+# outline at 43% utilization of the frozen netlist's cells after layout,
+# a die of about 2300 x 1545 um
+[[goal]]
+figure = "die_area_um2"
+max = 3560000
