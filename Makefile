@@ -5,6 +5,12 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 BUILD ?= build/flow
+REVISION ?= base
+BASE_BUILD ?= build/flow
+NARROW_BUILD ?= build/narrow
+ifeq ($(REVISION),narrow)
+export UTILIZATION_BAND := 47.0 49.0
+endif
 RTL_DIR ?= rtl
 
 export PROJECT_ROOT := $(CURDIR)
@@ -37,6 +43,44 @@ $(BUILD)/sram/.done: $(BUILD)/sram.inputs
 	flow/sram_views.sh $(BUILD)/sram
 	touch $@
 
+# The narrowed revision starts from the base's stitched netlist, outline and pins, without
+# resynthesis, scan replacement or stitching. Its stages from the power grid on are the base's.
+ifeq ($(REVISION),narrow)
+export BASE_BUILD_DIR := $(abspath $(BASE_BUILD))
+RUN_NARROW = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/narrow/$(1).tcl
+
+$(eval $(call stamp,1_synth.v,$(BASE_BUILD)/4_stitch.odb flow/narrow/netlist.tcl))
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.v.inputs $(BUILD)/sram/.done
+	$(call RUN_NARROW,netlist)
+	cp $(BASE_BUILD)/1_synth_stat.txt $(BUILD)/1_synth_stat.txt
+synth: $(BUILD)/1_synth.v
+
+$(eval $(call stamp,2_floorplan.odb,$(BUILD)/1_synth.v $(BASE_BUILD)/2_floorplan.odb $(FUNC_SDC) $(COMMON_TCL) \
+  flow/narrow/floorplan.tcl flow/tap.tcl))
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.odb.inputs
+	$(call RUN_NARROW,floorplan)
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb
+	cp $< $@
+scan: $(BUILD)/2_scan.odb
+
+$(eval $(call stamp,3_pdn.odb,$(BUILD)/2_scan.odb $(COMMON_TCL) flow/pdn.tcl))
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.odb.inputs
+	$(call RUN_STAGE,pdn)
+pdn: $(BUILD)/3_pdn.odb
+
+$(eval $(call stamp,4_gpl.odb,$(BUILD)/3_pdn.odb $(FUNC_SDC) $(COMMON_TCL) flow/narrow/gpl.tcl flow/gpl.tcl))
+$(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.odb.inputs
+	$(call RUN_NARROW,gpl)
+gpl: $(BUILD)/4_gpl.odb
+
+$(BUILD)/4_stitch.odb: $(BUILD)/4_gpl.odb $(BASE_BUILD)/reports/scan_chains.txt
+	mkdir -p $(BUILD)/reports
+	cp $(BASE_BUILD)/reports/scan_chains.txt $(BUILD)/reports/scan_chains.txt
+	cp $< $@
+stitch: $(BUILD)/4_stitch.odb
+else
 # synthesis
 $(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_views.sh \
   flow/constant_flops.tcl flow/constant_flops_map.v))
@@ -77,6 +121,8 @@ $(BUILD)/4_stitch.odb: $(BUILD)/4_stitch.odb.inputs
 	$(call RUN_STAGE,stitch)
 stitch: $(BUILD)/4_stitch.odb
 
+endif
+
 # detailed placement, timing report and picture
 $(eval $(call stamp,5_dpl.odb,$(BUILD)/4_stitch.odb $(FUNC_SDC) $(COMMON_TCL) flow/dpl.tcl))
 $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.odb.inputs
@@ -101,7 +147,7 @@ $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
-$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl))
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
 $(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))
@@ -166,6 +212,19 @@ measure:
 	ROUTED_ODB=$(abspath $(ROUTED)) $(OPENROAD) -exit -no_init -threads 2 -log $(BUILD)/logs/measure_targets.log \
 	  scripts/measure_targets.tcl
 
+# pins of the narrowed revision against the base
+BASE_ODB ?= build/flow/9_final.odb
+NARROW_ODB ?= build/narrow/9_final.odb
+PINS_RST ?= build/pins.rst
+compare-pins:
+	$(OPENROAD) -python -exit -no_init -threads 2 scripts/compare_pins.py $(BASE_ODB) $(NARROW_ODB) --rst $(PINS_RST)
+
+.PHONY: compare-pins
+
+# the narrowed revision, in its own build folder, from the base's stitched database
+narrow:
+	$(MAKE) route BUILD=$(NARROW_BUILD) REVISION=narrow
+
 # every result from a clean build folder: flow to GDS, own checks, then the whole sign-off run.
 # Each own check runs even when an earlier one fails, and the target fails if any did.
 signoff:
@@ -183,4 +242,4 @@ signoff:
 picture: $(BUILD)/9_final.png
 	convert $< -resize 640x -colors 64 runs/layout.png
 
-.PHONY: xprop scan-sim measure signoff picture
+.PHONY: xprop scan-sim measure signoff picture narrow

@@ -36,7 +36,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-read_spef $build/8_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/8_route_$corner.spef
+}
 
 set block [ord::get_db_block]
 set before [dict create]

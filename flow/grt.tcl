@@ -68,9 +68,9 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.30 -max_utilization 70
+repair_timing -hold -hold_margin 0.10 -max_utilization 70
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
 check_placement -verbose

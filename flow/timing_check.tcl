@@ -5,10 +5,8 @@ set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 read_stage $::env(CHECK_STAGE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build/$::env(CHECK_STAGE).spef
-write_spef $spef
-read_spef $spef
+source $::env(PROJECT_ROOT)/flow/extract.tcl
+extract_corners $::env(CHECK_STAGE)
 
 set reports $build/reports
 foreach corner $corners {

@@ -1,4 +1,5 @@
-set utilization_limit 43.0
+# the top of the revision's utilization band
+set utilization_limit [lindex [expr {[info exists ::env(UTILIZATION_BAND)] ? $::env(UTILIZATION_BAND) : {42.0 44.0}}] 1]
 set aspect_range {1.45 1.60}
 set halo 5.0
 set signal_layers {met1 met2 met3 met4}

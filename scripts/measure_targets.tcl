@@ -1,5 +1,5 @@
-# The base outline was sized for 43%, and a point either side allows for the estimated tree and repair area.
-set utilization_band {42.0 44.0}
+# The base outline was sized for 43% and the narrowed one comes to 48%, each with a point either side.
+set utilization_band [expr {[info exists ::env(UTILIZATION_BAND)] ? $::env(UTILIZATION_BAND) : {42.0 44.0}}]
 set insertion_limit 3.5
 set skew_limit 0.6
 set aspect_range {1.45 1.60}
@@ -132,15 +132,10 @@ if {$estimate} {
     set problem "no SPEF file $::env(SPEF)"
   }
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  close [file tempfile spef_file measure_targets.spef]
-  try {
-    write_spef $spef_file
-    read_spef $spef_file
-  } finally {
-    file delete $spef_file
-  }
-  set source "extraction of the routed wires"
+  source $::env(PROJECT_ROOT)/flow/extract.tcl
+  extract_corners measure
+  file delete $build/measure_slow.spef
+  set source "extraction of the routed wires at the slow corner's maximum RC"
 }
 
 # clock insertion and skew, rising edge, late
