@@ -225,21 +225,36 @@ compare-pins:
 narrow:
 	$(MAKE) route BUILD=$(NARROW_BUILD) REVISION=narrow
 
-# every result from a clean build folder: flow to GDS, own checks, then the whole sign-off run.
-# Each own check runs even when an earlier one fails, and the target fails if any did.
-signoff:
-	rm -rf $(BUILD)
-	$(MAKE) route THREADS=8
+# own checks of a revision's final database and netlist, each run even when an earlier one fails
+checks:
 	status=0; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/9_final.odb || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(BUILD)/9_final.v || status=1; \
-	$(MAKE) scan-sim NETLIST=$(BUILD)/9_final.v || status=1; \
-	$(SIGNOFF) run signoff/gsic.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) scan-sim NETLIST=$(BUILD)/9_final.v SCAN_SIM=$(BUILD)/scan_sim || status=1; \
+	exit $$status
+
+# every result from a clean build folder: both revisions side by side once the base is stitched,
+# their own checks, the pin comparison, the views and both whole sign-off runs
+signoff:
+	rm -rf $(BASE_BUILD) $(NARROW_BUILD)
+	$(MAKE) stitch THREADS=8
+	status=0; \
+	$(MAKE) route THREADS=8 & base=$$!; \
+	$(MAKE) narrow THREADS=7 & narrow=$$!; \
+	wait $$base || status=1; \
+	wait $$narrow || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks BUILD=$(NARROW_BUILD) REVISION=narrow || status=1; \
+	$(MAKE) compare-pins || status=1; \
+	$(SIGNOFF) run signoff/gsic.toml -j 7 --out build/signoff/full & base=$$!; \
+	$(SIGNOFF) run signoff/gsic_narrow.toml -j 7 --out build/signoff/narrow & narrow=$$!; \
+	wait $$base || status=1; \
+	wait $$narrow || status=1; \
 	exit $$status
 
 # the README's layout picture, scaled down from the final stage's
 picture: $(BUILD)/9_final.png
 	convert $< -resize 640x -colors 64 runs/layout.png
 
-.PHONY: xprop scan-sim measure signoff picture narrow
+.PHONY: xprop scan-sim measure signoff picture narrow checks
