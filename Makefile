@@ -190,6 +190,9 @@ ci-flow:
 	$(MAKE) stitch THREADS=8
 	$(MAKE) check-floorplan PLACED=$(BUILD)/4_stitch.odb
 	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_stitch.odb --out build/signoff/ci_early
+	$(MAKE) floorplan BUILD=$(NARROW_BUILD) REVISION=narrow THREADS=8
+	$(MAKE) compare-pins BASE_ODB=$(BUILD)/2_floorplan.odb NARROW_ODB=$(NARROW_BUILD)/2_floorplan.odb \
+	  PINS_RST=build/pins_floorplan.rst
 
 .PHONY: cases ci ci-function ci-flow
 
@@ -258,3 +261,43 @@ picture: $(BUILD)/9_final.png
 	convert $< -resize 640x -colors 64 runs/layout.png
 
 .PHONY: xprop scan-sim measure signoff picture narrow checks
+
+# views of the block for chip integration, from the final database by default. Like measure, they
+# read the database as it stands and do not remake it. An unrouted database can stand in for a
+# trial, without the GDS, through VIEW_STAGE and VIEW_PARASITICS=placement, which writes no SPEF.
+VIEW_STAGE ?= 9_final
+VIEW_PARASITICS ?= extract
+VIEW_THREADS ?= 3
+VIEW_CORNERS := slow typical fast
+VIEWS := $(BUILD)/views
+VIEW_RUN = VIEW_STAGE=$(VIEW_STAGE) VIEW_PARASITICS=$(VIEW_PARASITICS) $(2) \
+  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) -log $(BUILD)/logs/$(1).log
+
+views-folder:
+	@test -f $(BUILD)/$(VIEW_STAGE).odb || { echo "views: no database $(BUILD)/$(VIEW_STAGE).odb"; exit 1; }
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+views-gds: views-folder
+	cp $(BUILD)/9_final.gds $(VIEWS)/gsic.gds
+views-abstract: views-folder
+	$(call VIEW_RUN,views_abstract) flow/abstract.tcl
+views-constraints: views-folder
+	for mode in func shift; do \
+	  $(call VIEW_RUN,views_sdc_$$mode,VIEW_MODE=$$mode VIEW_CORNER=slow) flow/mode_sdc.tcl || exit 1; \
+	done
+views-timing: views-folder
+	for corner in $(VIEW_CORNERS); do \
+	  $(call VIEW_RUN,views_timing_$$corner,VIEW_CORNER=$$corner) flow/timing_model.tcl || exit 1; \
+	done
+views: views-gds views-abstract views-constraints views-timing
+
+# each corner's timing view against the flat timing of the block at that corner, in one table
+compare-views: views-folder
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call VIEW_RUN,compare_views_$$corner,VIEW_CORNER=$$corner) scripts/compare_views.tcl || status=1; \
+	done; \
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/compare_$(corner).txt) > $(VIEWS)/compare.txt || status=1; \
+	cat $(VIEWS)/compare.txt; \
+	exit $$status
+
+.PHONY: views-folder views-gds views-abstract views-constraints views-timing views compare-views
