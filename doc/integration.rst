@@ -1,21 +1,71 @@
 Integration notes
 =================
 
-``gsic`` is delivered as a hardened block in two revisions, the base and the
-narrowed one, with one netlist. This page lists what the chip top must provide
-and what it receives. Ports and registers are in ``doc/interface.rst``.
+``gsic`` is delivered as a hardened block in two revisions with one netlist.
+The base fills the planned outline. The narrowed revision is the same netlist
+in an outline whose north edge lies 84.32 um further south, for a top whose
+decoder needs that strip. Ports and registers are in ``doc/interface.rst``.
 
 Views
 -----
 
-Each revision is handed over as the GDS, the LEF abstract, Liberty timing
-models at the slow, typical and fast corners, the final netlist, the SPEF of
-each corner and the SDC of each mode, together with a comparison of the pin
-positions against the base. The target that writes them is not built yet. The SRAM macros have a typical timing view
-only, so every figure that rests on them is an estimate.
+``make views`` writes the views of a revision into its build folder
+(``build/flow/views`` for the base, ``BUILD=build/narrow`` for the narrowed
+revision). The views of one revision serve only that revision, since the two
+differ in outline, macro places and routing.
 
-Edges and pins
---------------
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``gsic.gds``
+     - the final GDS, SRAM macros as references to the kit's cells
+   * - abstract
+     - ``gsic.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` on the met5 straps, obstructions over the whole block on met1 to met4
+   * - timing
+     - ``gsic_slow.lib``, ``gsic_typical.lib``, ``gsic_fast.lib``
+     - functional mode at ss 100C 1.60 V, tt 25C 1.80 V and ff -40C 1.95 V, each written with only its own corner loaded
+   * - netlist
+     - ``gsic.v``, ``gsic_pg.v``
+     - without taps, fill and decap, and with every cell and the supplies
+   * - parasitics
+     - ``gsic_slow.spef``, ``gsic_typical.spef``, ``gsic_fast.spef``
+     - the kit's maximum, nominal and minimum RC rules
+   * - constraints
+     - ``gsic_func.sdc``, ``gsic_shift.sdc``
+     - each mode as the timer read it
+
+The timing views carry no derate and no clock uncertainty, so the top applies
+its own. They are written without a driving cell on the clock ports and with
+unloaded outputs, because the timer would otherwise count the clock driver
+into every arc and the output load twice. ``make compare-views`` checks each
+view against the block's flat timing at its corner, on port setup, hold and
+clock-to-output and on clock insertion, within 15 ps.
+
+Every figure that rests on the SRAM macros is an estimate, because the kit
+gives them a typical timing view only. The block's sign-off derates that view
+by 10% at every corner, and the views include the macros at their typical
+delays.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die
+     - Core
+   * - base
+     - 2284.36 x 1531.36 um
+     - 10.12, 10.88 to 2274.24, 1520.48 um
+   * - narrowed
+     - 2284.36 x 1447.04 um
+     - 10.12, 10.88 to 2274.24, 1436.16 um
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +74,23 @@ Edges and pins
      - Ports
      - Neighbour
    * - west
-     - ``ds_*``
+     - ``ds_*``, met3
      - rake, abutting
    * - east
-     - ``cr_*``
+     - ``cr_*``, met3
      - correlation engine, across a channel
    * - north
-     - ``so_*``
+     - ``so_*``, met2
      - turbo decoder, abutting
    * - south
-     - ``cfg_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``cfg_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, met2
      - register bridge and clock and test control
 
-The narrowed revision moves the north edge south. West, east and south pins
-keep their exact positions, and north pins keep their order and x positions.
+West, east and south pins are at the same place, layer and shape in both
+revisions. North pins keep their order and x positions and move down with the
+edge. ``doc/pins.rst`` lists every pin of both revisions. It is written by
+``scripts/compare_pins.py`` (``make compare-pins``), which fails on any pin that
+moved where it must not.
 
 Clocks
 ------
@@ -50,24 +103,77 @@ inter-clock uncertainty. In scan shift the top drives the scan clock into both
 clock ports.
 
 The insertion delay from each clock pin to the block's registers is at most
-3.5 ns at the slow corner, with a skew within 0.6 ns. The port budgets are met
-against the mean clock arrival at the port registers, so the top balances its
-own tree against that figure.
+3.5 ns at the slow corner, with a skew within 0.6 ns, and the top balances its
+own tree against it. The measured figures are in the README.
+
+Port budgets
+------------
+
+Inputs and outputs are timed against the mean clock arrival at the port
+registers. The budget is the part of the period that the top may use outside
+the block, at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay, most
+     - Output delay, most
+   * - ``ds_*``
+     - ``clk_core``
+     - 5.1 ns
+     - 5.1 ns (``ds_tready``)
+   * - ``cr_*``
+     - ``clk_core``
+     - 5.7 ns
+     - 5.7 ns (``cr_tready``)
+   * - ``so_*``
+     - ``clk_core``
+     - 5.1 ns (``so_tready``)
+     - 5.1 ns
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 13.9 ns
+     - 13.9 ns
+   * - ``rst_core_n``, test pins, ``scan_out``
+     - ``clk_core``
+     - 6.963 ns
+     - 6.963 ns
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - 13.926 ns
+     -
+
+The least delay is 0 ns on every port. Inputs are driven by a
+``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF in the block's sign-off.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
 inside the block through two-stage synchronizers. Each must be held low for at
-least two cycles of its own clock. Either may be pulsed alone, and the other
-domain keeps working. In shift mode the synchronizers are bypassed, so both
-resets are controlled from their pins.
+least two cycles of its own clock (25.4 ns and 50.7 ns). Either may be pulsed
+alone, and the other domain keeps working. After a release the ready outputs
+of that domain stay low for two more rising edges of its clock. In shift mode
+the synchronizers are bypassed, so both resets are controlled from their pins.
+
+Scan
+----
+
+The block has eight scan chains of 1,368 flops each, from ``scan_in[i]`` to
+``scan_out[i]``, shifted on both clock ports with ``test_mode`` and ``scan_en``
+at 1. Chain 5 holds the 42 flops of ``clk_cfg`` ahead of its ``clk_core`` flops,
+with a lock-up latch (``scan_lockup_*``) between the two, so the top may skew
+the two clock ports in shift by up to half a period. ``scan_out`` is low in
+functional mode. The two revisions have the same chains in the same order.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its met5
-straps, which the top ties to its own met5 grid. Signals use met1 to met4
-only. The block keeps its static drop within 3% on each rail from its met5
-pins, with 5 mW for each SRAM macro. The top's own drop adds to that figure, so
-the chip's budget must keep room for both.
+straps, 1.6 um wide at a pitch of 27.2 um across the whole core, which the top
+ties to its own met5 grid strap for strap. Signals use met1 to met4 only. The
+block keeps its static drop within 3% on each rail from its met5 pins, with
+5 mW for each SRAM macro. The top's own drop adds to the block's, so the chip's
+budget must hold both.

@@ -428,11 +428,13 @@ to the strips.
     [ south strip: write ports of the bottom row, registers, clock entry ]
     south: cfg_*, clocks, resets, test
 
-Utilization is the standard-cell area (taps, tree and repair buffers included,
-fill and decap excluded) over the free area, which is the core less the macro
-footprints. ``flow/floorplan.tcl`` derives the outline from the expected cell
-area at 43% and the aspect of 1.5:1, and shares the spare width between the
-four gaps.
+Utilization is the standard-cell area (taps, tree and repair buffers and antenna
+diodes included, fill and decap excluded) over the free area, which is the core
+less the macro footprints. ``flow/floorplan.tcl`` derives the outline from the
+expected final cell area at 43% and the aspect of 1.5:1, and shares the spare
+width between the four gaps. The expected cell area is run 13's final cell area
+less its 15,721 antenna diodes, plus the long-net buffers of trial 14w, the
+SRAM input drivers and the 5,420 diodes that trial 14d2 needed at global route.
 
 .. list-table::
    :header-rows: 1
@@ -441,24 +443,53 @@ four gaps.
      - Value
    * - macro area, 4 x 683.10 x 416.54 + 2 x 479.78 x 397.50 um
      - 1.520 mm2
-   * - expected cell area (0.638 mm2 synthesized, scan, taps, 8% for tree and repair)
-     - 0.786 mm2 (the first routed run measured 0.795 mm2)
+   * - expected cell area (run 13's 0.837 mm2, less 0.039 mm2 of diodes, plus 0.018 mm2)
+     - 0.816 mm2
    * - free area at 43%
-     - 1.828 mm2
+     - 1.897 mm2
    * - core, 1.5:1
-     - 2241.1 x 1496.0 um
+     - 2264.1 x 1509.6 um
+   * - die, with 10.1 um and 10.9 um margins
+     - 2284.4 x 1531.4 um, 3.50 mm2
    * - vertical gaps
-     - 98 um
+     - 104 um
    * - channel, between the rows less two 35 um strips
-     - 593 um
-   * - narrowed revision, a tenth of the free area off the north edge
-     - 82 um
+     - 607 um
 
 West and east pins lie in the part of the channel mouth that stays below the
-top row after the narrowing (y from 482 to 954 um), so they keep their positions
-in both revisions. North pins sit at fixed x positions over the gap west of
-RES1. The clock pins sit at the foot of the gap west of RES0, one of the two
-nearest the centre.
+top row after the narrowing (y from 482.4 to 965.1 um), so they keep their
+positions in both revisions. North pins sit at fixed x positions over the gap
+west of RES1. The clock pins sit at the foot of the gap west of RES0, one of the
+two nearest the centre. The global placer is kept out of the eight gaps beside
+the macros by soft blockages, so that the gaps stay free for the nets between
+the strips and the channel.
+
+Narrowed revision
+-----------------
+
+The narrowed revision serves a top whose decoder takes a strip off the block's
+north side. Its north edge moves south by whole rows that hold a tenth of the
+base's free area, and the top macro row moves down with it, so the channel
+shrinks by the same height. ``flow/narrow/floorplan.tcl`` derives the strip
+from the base's floorplan database and copies every pin from it: west, east
+and south pins keep their boxes exactly, and north pins keep their x positions
+and move down with the edge. The netlist is the base's after scan stitching,
+so register names and scan chains are the base's. The layout may size and
+buffer it, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - strip, a tenth of the base's 1.898 mm2 free, rounded up to rows
+     - 84.32 um (31 rows of 2.72 um)
+   * - core
+     - 2264.1 x 1425.3 um, 1.589:1
+   * - die
+     - 2284.4 x 1447.0 um, 3.31 mm2
+   * - utilization, band
+     - 48%, 47 to 49%
 
 Power grid
 ----------
