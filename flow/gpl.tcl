@@ -4,31 +4,30 @@ set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
 check_constraints
 
-# The placer filled the gaps beside the SRAMs and the strip under RES0, and global routing then
-# overflowed at the corners of RES0, where the strip opens into the gaps (105 overflows in
-# run 15, 108 with twice the rip-up iterations). Soft blockages keep the global placer out of
-# the gaps, and legalization may still put buffers there.
+# Each macro row has its write port, first read port and most address pins on the edge that
+# faces its strip, so the strips carry about 70 nets a macro out to the gaps. The placer packed
+# the strip under RES0 with logic, and global routing overflowed where that strip opens into
+# the gaps (105 overflows in run 15, 108 with twice the rip-up iterations; with the gaps
+# blocked instead, 3,328 around the residual banks). Soft blockages keep the global placer out
+# of both strips, and the legalizer may still put port buffers and SRAM drivers there.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach row {bottom top} {
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && (([[$inst getBBox] yMax] < $middle) == ($row eq "bottom"))} {
-      lappend macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-    }
+set bottom_row [$core yMax]
+set top_row [$core yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  set macros [lsort -integer -index 0 $macros]
-  set low [tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 2}]]
-  set high [tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 3}]]
-  set left [$core xMin]
-  foreach macro [concat $macros [list [list [$core xMax] [$core xMax]]]] {
-    if {[lindex $macro 0] > $left} {
-      [odb::dbBlockage_create $block $left $low [lindex $macro 0] $high] setSoft
-    }
-    set left [lindex $macro 1]
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle} {
+    set bottom_row [expr {min($bottom_row, [$box yMin])}]
+  } else {
+    set top_row [expr {max($top_row, [$box yMax])}]
   }
 }
+[odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $bottom_row] setSoft
+[odb::dbBlockage_create $block [$core xMin] $top_row [$core xMax] [$core yMax]] setSoft
 
 # Routability mode stays off and the density moderate, because its cell inflation packs the
 # channels between SRAMs and overflows their mouths on flat sky130hd blocks.
