@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written. No requirement was eased.
+first RTL was being written, and rows L1 to L7 from the layout runs. No
+requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,38 @@ first RTL was being written. No requirement was eased.
      - medium
      - A committed copy of the configuration is kept on clk_cfg, changed only by COMMIT. The handshake and the copy after a core reset both read it.
      - core reset run with written but uncommitted registers
+   * - L1
+     - The flow timed routed databases with the platform's extraction rules and one RC for both corners. On run 13 sign-off read setup 0.31 ns worse.
+     - high
+     - ``flow/extract.tcl`` extracts each corner with the kit's calibre rules and via resistances, for the timing check, the ECO and ``make measure``. Both repair stages keep 0.30 ns of setup margin.
+     - run 15: flow and sign-off agree within 1 ps on setup and hold at ss and ff
+   * - L2
+     - The run-time SRAM Liberty dropped every slew limit, so repair never saw the 0.5 ns default that sign-off holds the macro pins to.
+     - medium
+     - Only the 0.04 ns limit on address and mask pins, which sign-off excepts, is dropped.
+     - run 15, sign-off electrical (no macro pin among the misses)
+   * - L3
+     - The outline was sized from an estimated 0.786 mm2 of cells, and the routed block held 0.837 mm2 (45.67%).
+     - medium
+     - The floorplan derives the core from run 13's final cell area, corrected for the diodes and buffers of later trials.
+     - run 15: 43.55%, ``make measure``
+   * - L4
+     - 109 of 114 antenna nets were SRAM inputs on met4, which detailed routing detours past the ratio.
+     - high
+     - A buffer 10 um outside the macro edge at each SRAM input, long nets buffered, and diodes at global route with a 30% margin.
+     - run 15: no antenna net at an SRAM pin
+   * - L5
+     - Each macro's write port, first read port and most address pins face its strip. With the strip under RES0 packed with logic, global routing overflowed at its corners (105), and with the gaps blocked instead around both residual banks (3,328).
+     - high
+     - Soft placement blockages over both strips keep the global placer out of them.
+     - run 15: no overflow at global route
+   * - L6
+     - The clock tree of 359c87a reached 4.244 ns of insertion and 0.854 ns of skew on clk_core.
+     - high
+     - The tree of 9747926.
+     - run 15: 3.794 ns and 0.750 ns, still over the limits (``signoff/pending``)
+   * - L7
+     - The ECO of trial 13e changed 334 cells and took two hours of routing, because the stages before it left too much.
+     - medium
+     - Margins at sign-off's RC before routing.
+     - run 15: the ECO changed 21 cells

@@ -1,18 +1,21 @@
-run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,notes
-1,01_first_placement.rst,hierarchical,detailed placement,139052,0.953,2006.06 x 1931.20,40.5,-0.141,-0.29,-0.13,,,ideal clocks; aspect 1.04 fails; scan_en and tie nets unbuffered
-2,02_placement_without_timing.rst,hierarchical,global placement,139052,,2006.06 x 1931.20,,-3.39,-1127.94,,,,database of run 1 placed for wire length only
-3,03_flat_synthesis.rst,flat,detailed placement,95619,0.774,2006.06 x 1670.08,42.3,0.048,0.00,-0.43,,,ideal clocks; aspect 1.20 fails; 45 slew misses on tie nets
-4,04_one_timing_iteration.rst,flat,global placement,95619,,2006.06 x 1670.08,,-0.31,-0.35,,,,database of run 3 with one timing iteration
-5,05_wide_outline.rst,flat,detailed placement,89374,0.741,2241.12 x 1496.00,40.4,-0.443,-6.55,-0.43,,,ideal clocks; all floorplan checks and signoff early pass
-6,06_eight_threads.rst,flat,detailed placement,92487,0.741,2241.12 x 1496.00,40.4,0.531,0.00,-0.43,,,run 5's flow at 8 threads; ideal clocks; floorplan check and early sign-off pass
-7,07_lane_count.rst,flat,synthesis,104116,,,,,,,,,LANES = 3 for the lane count; not placed
-8,08_repeated_runs.rst,flat,detailed placement,89374,0.738,2241.12 x 1496.00,40.2,0.22,0.00,-0.43,,,repeat of run 5 in the work tree
-9,08_repeated_runs.rst,flat,detailed placement,89374,0.743,2241.12 x 1496.00,40.5,0.36,0.00,-0.43,,,copy of the repository with an empty HOME
-10,10_clock_tree.rst,flat,clock tree,,,2241.12 x 1496.00,,,,,,,trials of the clock tree on run 9's stitched database; placement parasitics
-11,11_first_full_pass.rst,flat,global route,,,2241.12 x 1496.00,,,,,133250,,scan chains ordered by x first; 12.44 m of wire after 30 rounds
-12,11_first_full_pass.rst,flat,GDS,129399,0.795,2241.12 x 1496.00,43.36,-1.773,-205.2,-0.069,0,19404,detailed routing stopped after four rounds; slack from sign-off on extracted parasitics
-13,14_third_pass.rst,flat,GDS,134730,0.837,2241.12 x 1496.00,45.67,-0.622,-4.535,-0.075,0,0,ECO not applied; sign-off slack on its extraction; 114 antenna nets; routing and DRC deck and LVS pass; routed in 13_second_pass.rst
-14,14_third_pass.rst,flat,detailed route,,,2241.12 x 1496.00,,-0.30,-2.54,0.04,0,0,tree of 9747926; slack at global route; router reached 0 violations with 304 antenna nets; stopped in the first antenna round; no database kept
-13e,14_third_pass.rst,flat,ECO detailed route,,,2241.12 x 1496.00,,,,,,0,ECO trial on run 13 routed database: 203 hold and 40 design buffers; routed to 0 violations in 1 h 57 min; 143 antenna nets; stopped in the first antenna round; no timing after the ECO
-14w,14_third_pass.rst,flat,global route,,,2241.12 x 1496.00,,-0.23,-0.37,0.02,0,,trial: run 14 repaired database plus repair_design -max_wire_length 600; 7937 diodes and 17 antenna nets at global route
-14d2,14_third_pass.rst,flat,global route,,,2241.12 x 1496.00,,-0.30,-0.72,-0.05,0,,trial: 14w plus 338 SRAM input drivers; 5420 diodes and 0 antenna nets at global route; 14d with dont_touch drivers stopped with RSZ-3006
+run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,wall_min,notes
+1,01_first_placement.rst,hierarchical,detailed placement,139052,0.953,2006.06 x 1931.20,40.5,-0.141,-0.29,-0.13,,,,ideal clocks; aspect 1.04 fails; scan_en and tie nets unbuffered
+2,02_placement_without_timing.rst,hierarchical,global placement,139052,,2006.06 x 1931.20,,-3.39,-1127.94,,,,,database of run 1 placed for wire length only
+3,03_flat_synthesis.rst,flat,detailed placement,95619,0.774,2006.06 x 1670.08,42.3,0.048,0.00,-0.43,,,,ideal clocks; aspect 1.20 fails; 45 slew misses on tie nets
+4,04_one_timing_iteration.rst,flat,global placement,95619,,2006.06 x 1670.08,,-0.31,-0.35,,,,,database of run 3 with one timing iteration
+5,05_wide_outline.rst,flat,detailed placement,89374,0.741,2241.12 x 1496.00,40.4,-0.443,-6.55,-0.43,,,,ideal clocks; all floorplan checks and signoff early pass
+6,06_eight_threads.rst,flat,detailed placement,92487,0.741,2241.12 x 1496.00,40.4,0.531,0.00,-0.43,,,,run 5's flow at 8 threads; ideal clocks; floorplan check and early sign-off pass
+7,07_lane_count.rst,flat,synthesis,104116,,,,,,,,,,LANES = 3 for the lane count; not placed
+8,08_repeated_runs.rst,flat,detailed placement,89374,0.738,2241.12 x 1496.00,40.2,0.22,0.00,-0.43,,,,repeat of run 5 in the work tree
+9,08_repeated_runs.rst,flat,detailed placement,89374,0.743,2241.12 x 1496.00,40.5,0.36,0.00,-0.43,,,,copy of the repository with an empty HOME
+10,10_clock_tree.rst,flat,clock tree,,,2241.12 x 1496.00,,,,,,,,trials of the clock tree on run 9's stitched database; placement parasitics
+11,11_first_full_pass.rst,flat,global route,,,2241.12 x 1496.00,,,,,133250,,,scan chains ordered by x first; 12.44 m of wire after 30 rounds
+12,11_first_full_pass.rst,flat,GDS,129399,0.795,2241.12 x 1496.00,43.36,-1.773,-205.2,-0.069,0,19404,,detailed routing stopped after four rounds; slack from sign-off on extracted parasitics
+13,14_third_pass.rst,flat,GDS,134730,0.837,2241.12 x 1496.00,45.67,-0.622,-4.535,-0.075,0,0,,ECO not applied; sign-off slack on its extraction; 114 antenna nets; routing and DRC deck and LVS pass; routed in 13_second_pass.rst
+14,14_third_pass.rst,flat,detailed route,,,2241.12 x 1496.00,,-0.30,-2.54,0.04,0,0,,tree of 9747926; slack at global route; router reached 0 violations with 304 antenna nets; stopped in the first antenna round; no database kept
+13e,14_third_pass.rst,flat,ECO detailed route,,,2241.12 x 1496.00,,,,,,0,,ECO trial on run 13 routed database: 203 hold and 40 design buffers; routed to 0 violations in 1 h 57 min; 143 antenna nets; stopped in the first antenna round; no timing after the ECO
+14w,14_third_pass.rst,flat,global route,,,2241.12 x 1496.00,,-0.23,-0.37,0.02,0,,,trial: run 14 repaired database plus repair_design -max_wire_length 600; 7937 diodes and 17 antenna nets at global route
+14d2,14_third_pass.rst,flat,global route,,,2241.12 x 1496.00,,-0.30,-0.72,-0.05,0,,,trial: 14w plus 338 SRAM input drivers; 5420 diodes and 0 antenna nets at global route; 14d with dont_touch drivers stopped with RSZ-3006
+15a,15_strips_and_narrowing.rst,flat,global route,,,2264.12 x 1509.60,,,,,105,,"gpl 30 at 8 threads, grt 6",make signoff on 613f5e5; overflow at the lower corners of RES0 where the strip opens into the gaps; 60 iterations gave 108
+15b,15_strips_and_narrowing.rst,flat,global route,,,2264.12 x 1509.60,,,,,3328,,gpl 29 at 8 threads,soft blockages over the eight gaps; overflow around both residual banks
+15,15_strips_and_narrowing.rst,flat,GDS,127653,0.827,2264.12 x 1509.60,43.55,-0.464,-1.371,0.048,0,0,"gpl 26 and grt 6 at 8 threads; detailed route 76 and antenna round 60 at 14; final, GDS and timing 5 at 6; sign-off 24 at -j 8","soft blockages over both strips; sign-off on the database before the antenna round, without the ECO; 4324 diodes at global route, 113 antenna nets after routing, 12 after one round; flow timing on sign-off RC equal to sign-off"
