@@ -88,9 +88,12 @@ Outline and pins
 
 West, east and south pins are at the same place, layer and shape in both
 revisions. North pins keep their order and x positions and move down with the
-edge. ``doc/pins.rst`` lists every pin of both revisions. It is written by
-``scripts/compare_pins.py`` (``make compare-pins``), which fails on any pin that
-moved where it must not.
+edge. ``doc/pins.rst`` lists every pin of both revisions, the met5 supply
+straps included. It is written by ``scripts/compare_pins.py`` (``make
+compare-pins``), which fails on any pin that moved where it must not. The
+committed table comes from the power-grid databases of runs 15 and 15n, since
+no stage after the power grid moves a pin. The narrowed revision has three
+``VDD`` and four ``VSS`` straps fewer, those that lay over the strip.
 
 Clocks
 ------
