@@ -8,8 +8,13 @@ BUILD ?= build/flow
 REVISION ?= base
 BASE_BUILD ?= build/flow
 NARROW_BUILD ?= build/narrow
+# The resizer's utilization counts the macros. Its cap of 70% on the base leaves standard cells
+# 46% of the free area; the narrowed core is 5.6% smaller and holds 48%, so its cap of 74% leaves
+# them 51%, two points over the band as on the base.
+export MAX_UTILIZATION := 70
 ifeq ($(REVISION),narrow)
 export UTILIZATION_BAND := 47.0 49.0
+export MAX_UTILIZATION := 74
 endif
 RTL_DIR ?= rtl
 

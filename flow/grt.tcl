@@ -69,8 +69,8 @@ report_tns
 report_wns
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.30 -max_utilization 70
-repair_timing -hold -hold_margin 0.10 -max_utilization 70
+repair_timing -setup -setup_margin 0.30 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin 0.10 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair.rpt
 check_placement -verbose

@@ -30,8 +30,8 @@ utl::report "repair: [place_sram_drivers sky130_fd_sc_hd__buf_4 10.0] SRAM input
 # Sign-off's extraction at the slow corner read the worst path 0.31 ns slower than the flow's
 # own extraction (run 13), so setup is repaired with that margin until routing is timed on
 # sign-off's RC (flow/extract.tcl). Hold keeps a margin for the fast corner's minimum RC.
-repair_timing -setup -setup_margin 0.30 -max_utilization 70
-repair_timing -hold -hold_margin 0.12 -max_utilization 70
+repair_timing -setup -setup_margin 0.30 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin 0.12 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
