@@ -189,3 +189,40 @@ to route again::
     eco: 21 cells added or resized, 116 nets to route again
 
 Its DRT-1231 retry was not exercised.
+
+Narrowed revision
+-----------------
+
+Run 15n took run 15's stitched database (``flow/narrow/netlist.tcl`` writes it
+without taps) into the narrowed floorplan: the strip is 84.32 um, 31 rows
+holding 190,911 um2, a tenth of the base's 1,898,337 um2 free, and all 259
+pins were copied from the base. ``make compare-pins`` on both floorplans and
+on both power-grid databases found no moved pin (44 west, 76 east and 116
+south pins unchanged, 23 north pins moved in y only). The run went at low
+priority beside run 15, so its stage times are not given.
+
+Its repair stage first stopped on the base's resizer cap::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [ERROR RSZ-0025] max utilization reached.
+
+The resizer counts the macros, and the same cell area in a core 5.6% smaller
+reads 72% there. The cap is now 74% on the narrowed revision, which leaves
+standard cells two points above its band as 70% does on the base. The repair
+then met setup and hold on the placement estimate with 1,428 hold buffers,
+but global routing overflowed::
+
+    Total          1248599        689835           55.25%             6 /  6 / 508
+
+Most of the overflow lies in the upper channel, y 900 to 1100 um, at the
+mouths of the gaps beside RES1 and CORR3 and near the east pins, where the
+channel is 84 um shorter than the base's. That cause and its fix are open.
+
+Not run
+-------
+
+- The ECO's route, its antenna round and the final database after the ECO had
+  not finished when this record was written, so no sign-off run covers them.
+- ``make signoff`` has not run both revisions in one go, and ``make views``
+  and ``make compare-views`` have not run on a routed database.
+- CI was not timed on a clean clone in this pass.
