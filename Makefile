@@ -243,7 +243,7 @@ checks:
 	exit $$status
 
 # every result from a clean build folder: both revisions side by side once the base is stitched,
-# their own checks, the pin comparison, the views and both whole sign-off runs
+# their own checks, the pin comparison, the views and their comparison, and both whole sign-off runs
 signoff:
 	rm -rf $(BASE_BUILD) $(NARROW_BUILD)
 	$(MAKE) stitch THREADS=8
@@ -255,6 +255,8 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks BUILD=$(NARROW_BUILD) REVISION=narrow || status=1; \
 	$(MAKE) compare-pins || status=1; \
+	$(MAKE) views compare-views || status=1; \
+	$(MAKE) views compare-views BUILD=$(NARROW_BUILD) REVISION=narrow || status=1; \
 	$(SIGNOFF) run signoff/gsic.toml -j 7 --out build/signoff/full & base=$$!; \
 	$(SIGNOFF) run signoff/gsic_narrow.toml -j 7 --out build/signoff/narrow & narrow=$$!; \
 	wait $$base || status=1; \
