@@ -188,7 +188,38 @@ to route again::
     eco: 7 setup and 0 hold endpoints miss on the routed database, 164 pins over a slew or capacitance limit
     eco: 21 cells added or resized, 116 nets to route again
 
-Its DRT-1231 retry was not exercised.
+The ECO's router ran in its first attempt, so its DRT-1231 retry was not
+exercised. It reached no violation in 25 minutes on 14 threads, including one
+antenna round (35 diodes on the 12 nets, 2 nets left). The flow's timing
+check on the ECO database, at sign-off's RC::
+
+    eco: 5 setup and 0 hold endpoints miss after the ECO, 21 pins over a slew or capacitance limit
+    tns max -1.22
+    wns max -0.34
+    worst slack min 0.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's check at sign-off's RC
+     - Routed, before the antenna round
+     - After the antenna round and the ECO
+   * - setup WNS and TNS at ss
+     - -0.464 ns, -1.37 ns, 6 endpoints
+     - -0.337 ns, -1.22 ns, 5 endpoints
+   * - hold at ff
+     - 0.048 ns
+     - 0.051 ns
+   * - slew and capacitance pins
+     - 137 and 11
+     - 20 and 1
+   * - antenna nets
+     - 113
+     - 2
+
+repair_timing without margin could not close the last five setup endpoints,
+which sit behind about 35 cells of logic in the lanes. No sign-off run has
+been made on the database after the ECO.
 
 Narrowed revision
 -----------------
@@ -221,8 +252,8 @@ channel is 84 um shorter than the base's. That cause and its fix are open.
 Not run
 -------
 
-- The ECO's route, its antenna round and the final database after the ECO had
-  not finished when this record was written, so no sign-off run covers them.
+- No sign-off run covers the database after the ECO. Its final stage was
+  running when this record was written.
 - ``make signoff`` has not run both revisions in one go, and ``make views``
   and ``make compare-views`` have not run on a routed database.
 - CI was not timed on a clean clone in this pass.

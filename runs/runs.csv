@@ -20,3 +20,4 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 15b,15_strips_and_narrowing.rst,flat,global route,,,2264.12 x 1509.60,,,,,3328,,gpl 29 at 8 threads,soft blockages over the eight gaps; overflow around both residual banks
 15,15_strips_and_narrowing.rst,flat,GDS,127653,0.827,2264.12 x 1509.60,43.55,-0.464,-1.371,0.048,0,0,"gpl 26 and grt 6 at 8 threads; detailed route 76 and antenna round 60 at 14; final, GDS and timing 5 at 6; sign-off 24 at -j 8","soft blockages over both strips; sign-off on the database before the antenna round, without the ECO; 4324 diodes at global route, 113 antenna nets after routing, 12 after one round; flow timing on sign-off RC equal to sign-off"
 15n,15_strips_and_narrowing.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,508,,"run at low priority beside run 15, not timed",narrowed revision from run 15 stitched database; repair stopped with RSZ-0025 at the 70% cap and ran again at 74%; 1428 hold buffers; overflow in the upper channel at the mouths of the gaps beside RES1 and CORR3
+15e,15_strips_and_narrowing.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,-0.337,-1.22,0.051,0,0,"ECO 50 at 14 threads, its route 25","run 15 routed database after one antenna round; ECO changed 21 cells, 116 nets routed again in its first attempt; 2 antenna nets and 21 slew and capacitance pins left; flow timing at sign-off RC; no sign-off run"
