@@ -192,6 +192,7 @@ ci-function:
 	$(SIGNOFF) run signoff/gsic.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
 
 ci-flow:
+	$(MAKE) test-sram-views
 	$(MAKE) stitch THREADS=8
 	$(MAKE) check-floorplan PLACED=$(BUILD)/4_stitch.odb
 	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_stitch.odb --out build/signoff/ci_early
@@ -199,7 +200,11 @@ ci-flow:
 	$(MAKE) compare-pins BASE_ODB=$(BUILD)/2_floorplan.odb NARROW_ODB=$(NARROW_BUILD)/2_floorplan.odb \
 	  PINS_RST=build/pins_floorplan.rst
 
-.PHONY: cases ci ci-function ci-flow
+.PHONY: cases ci ci-function ci-flow test-sram-views
+
+# the run-time SRAM views' own checks, on the kit's views and on bad copies of them
+test-sram-views:
+	tests/flow/sram_views_bad.sh build/sram_views_bad
 
 # four-state check of the control outputs after reset, on the synthesized netlist by default
 XPROP_NETLIST ?= $(BUILD)/1_synth.v

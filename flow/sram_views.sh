@@ -19,8 +19,8 @@ for name in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8;
   lef="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/$name.lef"
   awk '/DIRECTION INPUT ;/ { print; sub(/DIRECTION INPUT ;/, "ANTENNAGATEAREA 0.06 ;"); print; next } { print }' \
     "$lef" > "$out/$name.lef.tmp"
-  inputs=$(grep -c 'DIRECTION INPUT ;' "$lef")
-  areas=$(grep -c 'ANTENNAGATEAREA 0.06 ;' "$out/$name.lef.tmp")
+  inputs=$(grep -c 'DIRECTION INPUT ;' "$lef" || true)
+  areas=$(grep -c 'ANTENNAGATEAREA 0.06 ;' "$out/$name.lef.tmp" || true)
   if [ "$inputs" -eq 0 ] || [ "$inputs" -ne "$areas" ]; then
     echo "sram_views: $name has $inputs input pins and $areas gate areas" >&2
     exit 1
