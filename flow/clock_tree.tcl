@@ -1,11 +1,13 @@
 # Loads are in fF for each buffer level from the registers up, with 0.2 fF for each micron of
 # spanning tree. A leaf of 80 fF keeps the slew at the registers near 120 ps at the typical corner.
+# The two upper levels take 200 fF. At 300 fF their buffers took up to 0.70 ns at the slow corner
+# and set the latest registers, and the balancing delayed every other branch to match.
 set clock_wire_cap 0.20
 set clock_tree_master sky130_fd_sc_hd__clkbuf_16
 set clock_tree_inverter sky130_fd_sc_hd__clkinv_16
 set clock_leaf_inverter sky130_fd_sc_hd__clkinv_8
 set clock_tree_depth 5
-set clock_tree_loads {80 250 300 300}
+set clock_tree_loads {80 250 200 200}
 set clock_tree_counts {40 20 20 20}
 
 # The two lowest levels are inverters, as are the top and the root. A clock gate must see the
@@ -203,14 +205,15 @@ proc build_clock_tree {port root_location} {
     set origin [lrange $gate_item 0 1]
 
     # Below a gate the clock runs through a pair of inverters, leaves among the registers and a
-    # second inverter beside the gate, so the gate itself only drives a short net. Gates with
-    # more than two such inverters get a buffer beside them as well.
+    # second inverter beside the gate, so the gate itself only drives a short net. The gate drives
+    # one such inverter or up to two buffers: each further inverter's 38 fF input slows the gate
+    # by about 0.35 ns at the slow corner.
     set items [drive_groups [cut_level $items 0] $clock_leaf_inverter ${port}_gated0]
     foreach item $items {
       [lindex $item 2] connect $gated_net
     }
     set depth 1
-    while {$depth == 1 || [llength $items] > 2} {
+    while {$depth == 1 || [llength $items] > 2 || ($depth == 2 && [llength $items] > 1)} {
       set master [expr {$depth == 1 ? $clock_tree_inverter : $clock_tree_master}]
       set items [drive_groups [split_groups $items $clock_top_load 1000] $master ${port}_gated$depth]
       foreach item $items {

@@ -13,10 +13,12 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # region adjustment comes on top of the layer's, for about 0.40 on met1 and 0.30 on met2.
 # With 0.45 and 0.35 there, 209 overflows were left at the channel's ends (run 13a), and with
 # the region out to the macros' edges, 138 at the mouths of the gaps and at the ends (run 13),
-# so the region stops 50 um short of them.
+# so the region stops 50 um short of them. Met3 keeps every track: at 0.05 the narrowed
+# revision's channel overflowed by 148 on met3 and 60 on met4 where ten routes met ten tracks
+# (run 15n2), and the same database routed without overflow with none held back.
 set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
 set block [ord::get_db_block]
