@@ -28,7 +28,7 @@ if {$::env(ECO_HOLD) > 0} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 if {$::env(ECO_SETUP) > 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
 }
 set changed {}
 foreach inst [$block getInsts] {
