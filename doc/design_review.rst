@@ -132,3 +132,23 @@ requirement was eased.
      - medium
      - Margins at sign-off's RC before routing.
      - run 15: the ECO changed 21 cells
+   * - L8
+     - At the narrowed revision's utilization (54.0% of its free area at placement) the placer raised its 0.50 target to a uniform 0.54 and filled the gaps and the columns beside the SRAMs like the channel, which the through nets to the outer strips need. Global route overflowed by 508.
+     - high
+     - The narrowed revision places at 0.60, the base's headroom over its utilization.
+     - run 15n2: gaps and columns at 19 to 29%, 210 overflows
+   * - L9
+     - The 5% met3 adjustment left nine of ten tracks on edges that carried ten routes in the narrowed channel (148 met3 and 60 met4 overflows).
+     - medium
+     - Met3 keeps every track at global route.
+     - run 16n: no overflow at global route
+   * - L10
+     - An ECO round with cloning allowed placed a clone 326 um from its flop, which then drove 162 fF in 2.37 ns, and 87 endpoints missed by up to 1.80 ns.
+     - high
+     - ECO rounds after the first size and swap pins only.
+     - run 15e3
+   * - L11
+     - Clock gates driving two clkinv_16 inputs (0.72 ns) and upper tree levels at 300 fF (up to 0.70 ns) set the latest clk_core branches, and the balancing raised every other branch to them (3.044 to 3.810 ns routed).
+     - high
+     - Upper levels at 200 fF, and each gate drives one inverter or two buffers.
+     - run 16n (narrowed revision); the base has not been rebuilt with it

@@ -107,7 +107,14 @@ clock ports.
 
 The insertion delay from each clock pin to the block's registers is at most
 3.5 ns at the slow corner, with a skew within 0.6 ns, and the top balances its
-own tree against it. The measured figures are in the README.
+own tree against it. The measured figures are in the README. They are
+arrivals at the registers' and macros' clock pins with the functional SDC's
+buf_4 driving the clock port. Without that driving cell the latest arrival is
+0.25 ns earlier (clk_core 2.798 to 3.564 ns against 3.044 to 3.810 ns on run
+15e). The timing views give the clock tree paths that the top sees
+(``min_clock_tree_path`` and ``max_clock_tree_path``, clk_core 2.665 and
+3.395 ns at ss on run 15e), which lie lower still. The cause of the remaining
+difference has not been found.
 
 Port budgets
 ------------

@@ -20,4 +20,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 15b,15_strips_and_narrowing.rst,flat,global route,,,2264.12 x 1509.60,,,,,3328,,gpl 29 at 8 threads,soft blockages over the eight gaps; overflow around both residual banks
 15,15_strips_and_narrowing.rst,flat,GDS,127653,0.827,2264.12 x 1509.60,43.55,-0.464,-1.371,0.048,0,0,"gpl 26 and grt 6 at 8 threads; detailed route 76 and antenna round 60 at 14; final, GDS and timing 5 at 6; sign-off 24 at -j 8","soft blockages over both strips; sign-off on the database before the antenna round, without the ECO; 4324 diodes at global route, 113 antenna nets after routing, 12 after one round; flow timing on sign-off RC equal to sign-off"
 15n,15_strips_and_narrowing.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,508,,"run at low priority beside run 15, not timed",narrowed revision from run 15 stitched database; repair stopped with RSZ-0025 at the 70% cap and ran again at 74%; 1428 hold buffers; overflow in the upper channel at the mouths of the gaps beside RES1 and CORR3
-15e,15_strips_and_narrowing.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,-0.337,-1.22,0.051,0,0,"ECO 50 at 14 threads, its route 25","run 15 routed database after one antenna round; ECO changed 21 cells, 116 nets routed again in its first attempt; 2 antenna nets and 21 slew and capacitance pins left; flow timing at sign-off RC; no sign-off run"
+15e,15_strips_and_narrowing.rst,flat,GDS,127984,0.828,2264.12 x 1509.60,43.60,-0.337,-1.224,0.051,0,0,"ECO 50 at 14 threads, its route 25; sign-off 30 at -j 8","run 15 routed database after one antenna round; ECO changed 21 cells, 116 nets routed again in its first attempt; sign-off: SIGNOFF OPEN, 25 pass, 2 antenna nets, 20 slew and 1 capacitance pins; figures from that sign-off run (16 record)"
+15e2,16_eco_rounds_tree_and_narrow_route.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,-1.80,-81.51,0.05,0,0,"repair 2, route 61 and antenna round 54 at 8 threads","second ECO round on 15e with cloning and buffering allowed, setup margin 0.40 ns, slew margin 20%; 226 cells, 1348 nets routed again, 66 diodes; a clone 326 um from its flop made 87 endpoints miss; flow timing at sign-off RC; discarded"
+15n2,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,210,,"gpl 45, cts to grt 20 at 5 threads",narrowed revision placed at density 0.60; 148 met3 and 60 met4 overflows; global route alone with met3 at 0.0 on its repaired database: no overflow
+16n,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-1.73,-34.31,0.09,0,,"cts to grt 22 and detailed route over 180 at 10 threads","narrowed revision on commit 26746a0 (third clock tree, met3 0.0) from 15n2 placement; clk_core 2.724 to 3.191 ns at placement; 6610 diodes and 390 jumpers at global route; slack is the global-route estimate after the antenna step; detours at the gaps' mouths"
