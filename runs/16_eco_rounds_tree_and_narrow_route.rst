@@ -81,8 +81,37 @@ that it drives and placed the clone (``clone14891``, buf_6) at (1427, 726) um,
 326 um from the flop at (1101, 770), so the flop's sdfxtp_1 drove 162 fF with
 a slew of 2.34 ns and a delay of 2.37 ns. Every lane product behind that
 signal missed. The second round now sizes and swaps pins only
-(``-skip_gate_cloning -skip_buffering -skip_buffer_removal``), and run 15e3
-repeats it on run 15e's database.
+(``-skip_gate_cloning -skip_buffering -skip_buffer_removal``).
+
+Run 15e3 repeated the second round that way on run 15e's database, outside
+make, because the base's earlier stages come from the flow of 3615026. It
+resized 153 cells and added 16 buffers for slew, and resized 59 cells and
+swapped 6 pins for setup (its own estimate: +0.281 ns against the 0.40 ns
+margin). Its first detailed route took 82 minutes at six threads. The flow's
+check at sign-off's RC on that routed database, before the round's antenna
+step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15e
+     - Run 15e3, before its antenna round
+   * - setup WNS and TNS at ss
+     - -0.337 ns, -1.22 ns, 5 endpoints
+     - -0.126 ns, -0.25 ns, 2 endpoints
+   * - hold
+     - +0.051 ns
+     - +0.05 ns
+   * - slew and capacitance pins
+     - 20 and 1
+     - 8 and 1
+
+The worst path is again lane 1's ``op_c_i`` to ``part_q_low``. The round's
+antenna step was still routing (748 violations in a late pass) when this pass
+ran out of time, so it was stopped. Run 15e3 has no final database and no
+sign-off run, and the ECO stage, with its two rounds and two antenna steps,
+took over three hours in all on this block.
 
 Narrowed revision: placement density and met3
 ---------------------------------------------
@@ -227,5 +256,70 @@ exceed 1.5 times its half-perimeter by 200 um or more, the narrowed revision
 has 208 such nets with 109 mm of excess, and the base 154 with 62 mm (mostly
 SRAM driver nets that must go round a macro). Detours at the gaps' mouths are
 therefore the narrowed revision's next fault to fix, ahead of timing repair.
-Detailed routing was started anyway, because this pass has no time for another
+Detailed routing was started anyway, because this pass had no time for another
 placement.
+
+Detailed routing at ten threads was much slower than the base's. Violations
+after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - run 16n
+     - 118,650
+     - 87,412
+     - 84,226
+     - 43,494
+     - 23,545
+     - 15,089
+     - 11,569
+     - 9,007
+     - 7,618
+     - 6,995
+     - 3,596
+     - 2,483
+   * - run 15 (base, 14 threads)
+     - 85,497
+     - 59,085
+     - 54,420
+     - 17,733
+     - 6,189
+     - 2,831
+     - 1,730
+     - 1,250
+     - 1,022
+     - 604
+     - 418
+     - 193
+
+The router was still converging when it was stopped after 203 minutes,
+because this pass had no time left for the antenna round, the ECO and a
+sign-off run. The narrowed revision therefore has no routed database, no views
+and no sign-off run.
+
+Not run
+-------
+
+- ``make signoff`` has not run both revisions in one go. From the stage times
+  above the base alone needs about six hours at eight threads (detailed route,
+  one antenna round and two ECO rounds make most of it), against the four and
+  a half allowed.
+- The base has not been rebuilt with the third clock tree or with met3 at 0.0.
+- Run 15e3 and run 16n have no final database, so no views, pin comparison
+  or sign-off run of them exists. The views and their comparison ran on run
+  15e only.
+- The DRT-1231 retry of the ECO stage has still not been exercised.
+- CI was not timed on a clean clone in this pass.

@@ -23,4 +23,5 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 15e,15_strips_and_narrowing.rst,flat,GDS,127984,0.828,2264.12 x 1509.60,43.60,-0.337,-1.224,0.051,0,0,"ECO 50 at 14 threads, its route 25; sign-off 30 at -j 8","run 15 routed database after one antenna round; ECO changed 21 cells, 116 nets routed again in its first attempt; sign-off: SIGNOFF OPEN, 25 pass, 2 antenna nets, 20 slew and 1 capacitance pins; figures from that sign-off run (16 record)"
 15e2,16_eco_rounds_tree_and_narrow_route.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,-1.80,-81.51,0.05,0,0,"repair 2, route 61 and antenna round 54 at 8 threads","second ECO round on 15e with cloning and buffering allowed, setup margin 0.40 ns, slew margin 20%; 226 cells, 1348 nets routed again, 66 diodes; a clone 326 um from its flop made 87 endpoints miss; flow timing at sign-off RC; discarded"
 15n2,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,210,,"gpl 45, cts to grt 20 at 5 threads",narrowed revision placed at density 0.60; 148 met3 and 60 met4 overflows; global route alone with met3 at 0.0 on its repaired database: no overflow
-16n,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-1.73,-34.31,0.09,0,,"cts to grt 22 and detailed route over 180 at 10 threads","narrowed revision on commit 26746a0 (third clock tree, met3 0.0) from 15n2 placement; clk_core 2.724 to 3.191 ns at placement; 6610 diodes and 390 jumpers at global route; slack is the global-route estimate after the antenna step; detours at the gaps' mouths"
+16n,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-1.73,-34.31,0.09,0,,"cts to grt 22 and detailed route 203 at 10 threads, stopped","narrowed revision on commit 26746a0 (third clock tree, met3 0.0) from 15n2 placement; clk_core 2.724 to 3.191 ns at placement; 6610 diodes and 390 jumpers at global route; slack is the global-route estimate after the antenna step; detours at the gaps' mouths; detailed route stopped after pass 11 with 2483 violations, still converging"
+15e3,16_eco_rounds_tree_and_narrow_route.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,-0.126,-0.25,0.05,,,"repair 2 and route 82 at 6 threads; antenna step stopped after 65","second ECO round on 15e, sizing and pin swaps only, setup margin 0.40 ns, slew margin 20%; 228 cells; flow timing at sign-off RC on the routed database before the antenna step; 8 slew and 1 capacitance pins; no final database, no sign-off"
