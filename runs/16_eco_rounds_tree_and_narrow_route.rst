@@ -54,6 +54,167 @@ three threads in 6.6 minutes. Every one of the 156 comparisons (port setup and
 hold on each interface, and clock insertion, at ss, tt and ff) lies within
 0.4 ps of the flat timing at the same corner with the same SPEF.
 
+Comparison of the views on run 15e (``make compare-views``, selected rows; ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or clock
+     - Check
+     - Corner
+     - Liberty
+     - Flat
+   * - ``ds_tdata[0]``
+     - setup rise
+     - slow
+     - -1.5424
+     - -1.5423
+   * - ``ds_tdata[0]``
+     - hold rise
+     - slow
+     - 1.6219
+     - 1.6219
+   * - ``ds_tdata[0]``
+     - setup fall
+     - slow
+     - -1.2067
+     - -1.2067
+   * - ``ds_tdata[0]``
+     - hold fall
+     - slow
+     - 1.4188
+     - 1.4188
+   * - ``cr_tdata[0]``
+     - setup rise
+     - slow
+     - -1.3989
+     - -1.3989
+   * - ``cr_tdata[0]``
+     - hold rise
+     - slow
+     - 1.4780
+     - 1.4780
+   * - ``cr_tdata[0]``
+     - setup fall
+     - slow
+     - -1.0748
+     - -1.0748
+   * - ``cr_tdata[0]``
+     - hold fall
+     - slow
+     - 1.2849
+     - 1.2849
+   * - ``so_tready``
+     - setup rise
+     - slow
+     - 0.8936
+     - 0.8936
+   * - ``so_tready``
+     - hold rise
+     - slow
+     - 1.0725
+     - 1.0726
+   * - ``so_tready``
+     - setup fall
+     - slow
+     - 0.9698
+     - 0.9698
+   * - ``so_tready``
+     - hold fall
+     - slow
+     - 1.1307
+     - 1.1307
+   * - ``cfg_awaddr[2]``
+     - setup rise
+     - slow
+     - 0.5155
+     - 0.5155
+   * - ``cfg_awaddr[2]``
+     - hold rise
+     - slow
+     - 1.5656
+     - 1.5656
+   * - ``cfg_awaddr[2]``
+     - setup fall
+     - slow
+     - -0.0692
+     - -0.0692
+   * - ``cfg_awaddr[2]``
+     - hold fall
+     - slow
+     - 1.8816
+     - 1.8816
+   * - ``ds_tready``
+     - clock-out rise
+     - slow
+     - 4.4587
+     - 4.4592
+   * - ``ds_tready``
+     - clock-out fall
+     - slow
+     - 4.4511
+     - 4.4514
+   * - ``cr_tready``
+     - clock-out rise
+     - slow
+     - 4.5694
+     - 4.5695
+   * - ``cr_tready``
+     - clock-out fall
+     - slow
+     - 4.5567
+     - 4.5568
+   * - ``so_tdata[0]``
+     - clock-out rise
+     - slow
+     - 4.0870
+     - 4.0871
+   * - ``so_tdata[0]``
+     - clock-out fall
+     - slow
+     - 3.9914
+     - 3.9914
+   * - ``cfg_rdata[0]``
+     - clock-out rise
+     - slow
+     - 4.8112
+     - 4.8115
+   * - ``cfg_rdata[0]``
+     - clock-out fall
+     - slow
+     - 4.5763
+     - 4.5766
+   * - ``clk_core``
+     - insertion min
+     - slow
+     - 2.6650
+     - 2.6650
+   * - ``clk_core``
+     - insertion max
+     - slow
+     - 3.3947
+     - 3.3947
+   * - ``clk_core``
+     - insertion min
+     - typical
+     - 1.5078
+     - 1.5078
+   * - ``clk_core``
+     - insertion max
+     - typical
+     - 1.9110
+     - 1.9110
+   * - ``clk_core``
+     - insertion min
+     - fast
+     - 0.9980
+     - 0.9980
+   * - ``clk_core``
+     - insertion max
+     - fast
+     - 1.2617
+     - 1.2617
+
 ECO in rounds
 -------------
 
