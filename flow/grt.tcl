@@ -40,9 +40,16 @@ set inset [ord::microns_to_dbu 50]
 lassign $channel left bottom right top
 set channel [lmap value [list [expr {$left + $inset}] [expr {$bottom + $inset}] [expr {$right - $inset}] \
   [expr {$top - $inset}]] {ord::dbu_to_microns $value}]
-set_global_routing_region_adjustment $channel -layer met1 -adjustment 0.25
-set_global_routing_region_adjustment $channel -layer met2 -adjustment 0.22
-utl::report "grt: channel [join $channel { }] um"
+# The narrowed revision sets its own figures (flow/narrow/grt.tcl).
+if {![info exists ::channel_adjustment]} {
+  set ::channel_adjustment {0.25 0.22}
+}
+lassign $::channel_adjustment channel_met1 channel_met2
+if {$channel_met1 > 0 || $channel_met2 > 0} {
+  set_global_routing_region_adjustment $channel -layer met1 -adjustment $channel_met1
+  set_global_routing_region_adjustment $channel -layer met2 -adjustment $channel_met2
+  utl::report "grt: channel [join $channel { }] um, adjustment $channel_met1 on met1 and $channel_met2 on met2"
+}
 
 set reports $build/reports
 file mkdir $reports
@@ -81,6 +88,26 @@ set_case_analysis 0 [get_ports scan_en]
 # antennas, with diodes
 estimate_parasitics -global_routing
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# The diodes and jumpers reroute nets incrementally, which can undo part of the repair: on the
+# narrowed revision without the region they took the estimate from 0.00 to -0.34 ns, and a
+# second repair brought it back to 0.00 with 7 nets to mend (trials on run 16n's repaired
+# database, run 17 record). Where the estimate misses after them, timing is repaired again
+# without removing buffers, and the few nets that this breaks get diodes once more.
+estimate_parasitics -global_routing
+if {[sta::worst_slack -max] < 0} {
+  utl::report "grt: setup missed after antenna repair, repairing again"
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.30 -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
+  repair_timing -hold -hold_margin 0.10 -max_utilization $::env(MAX_UTILIZATION)
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+}
 check_antennas -report_file $reports/7_grt_antennas.txt
 
 estimate_parasitics -global_routing
