@@ -98,6 +98,7 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack -max] < 0} {
   utl::report "grt: setup missed after antenna repair, repairing again"
   unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.30 -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
   repair_timing -hold -hold_margin 0.10 -max_utilization $::env(MAX_UTILIZATION)
