@@ -51,8 +51,10 @@ $(BUILD)/sram/.done: $(BUILD)/sram.inputs
 # The narrowed revision starts from the base's stitched netlist, outline and pins, without
 # resynthesis, scan replacement or stitching. Its stages from the power grid on are the base's.
 GRT_TCL := flow/grt.tcl
+GRT_REPAIR_TCL := flow/grt_repair.tcl
 ifeq ($(REVISION),narrow)
 GRT_TCL := flow/narrow/grt.tcl flow/grt.tcl
+GRT_REPAIR_TCL := flow/narrow/grt_repair.tcl flow/grt_repair.tcl
 export BASE_BUILD_DIR := $(abspath $(BASE_BUILD))
 RUN_NARROW = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/narrow/$(1).tcl
 
@@ -148,9 +150,11 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_repair.odb.inputs
 cts: $(BUILD)/6_repair.odb
 
 # global route with antenna repair, detailed route, ECO and fill
-$(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) $(GRT_TCL)))
+$(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) $(GRT_TCL) flow/grt_layers.tcl \
+  $(GRT_REPAIR_TCL)))
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log $(firstword $(GRT_TCL))
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log $(firstword $(GRT_REPAIR_TCL))
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)

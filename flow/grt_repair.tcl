@@ -1,0 +1,40 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+read_stage 7_grt_antennas
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
+set reports $build/reports
+
+# The diodes and jumpers of the antenna step reroute nets incrementally, which can undo part of
+# the repair: on the narrowed revision without the channel's region adjustment they took the
+# estimate from 0.00 to -0.34 ns, and a second repair brought it back to 0.00 with 7 nets to
+# mend (trials on run 16n's repaired database, run 17 record). Where the estimate misses after
+# them, timing is repaired again without removing buffers, and the few nets that this breaks get
+# diodes once more. As in flow/grt.tcl, scan_en is left free for hold.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -global_routing
+report_wns
+if {[sta::worst_slack -max] < 0} {
+  utl::report "grt: setup missed after antenna repair, repairing again"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.30 -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
+  repair_timing -hold -hold_margin 0.10 -max_utilization $::env(MAX_UTILIZATION)
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+}
+set_case_analysis 0 [get_ports scan_en]
+check_antennas -report_file $reports/7_grt_antennas.txt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+write_db $build/7_grt.odb
