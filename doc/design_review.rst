@@ -151,4 +151,14 @@ requirement was eased.
      - Clock gates driving two clkinv_16 inputs (0.72 ns) and upper tree levels at 300 fF (up to 0.70 ns) set the latest clk_core branches, and the balancing raised every other branch to them (3.044 to 3.810 ns routed).
      - high
      - Upper levels at 200 fF, and each gate drives one inverter or two buffers.
-     - run 16n (narrowed revision); the base has not been rebuilt with it
+     - run 17e: clk_core 2.688 to 3.203 ns routed, skew 0.515 ns (run 16n on the narrowed revision before it)
+   * - L12
+     - The channel's region adjustment, which spares the base's router, detoured the narrowed revision's long nets through the gaps and along the top strip (-7.57 ns before repair against -3.85 ns without it).
+     - high
+     - The narrowed revision drops the region, and a second timing repair follows the antenna step where it leaves a setup miss; the narrowed channel then overfills met1 at detailed route (149,412 violations after the first pass), so the fault stays open.
+     - run 17n
+   * - L13
+     - The detailed router's tail sets the base's run time: passes 9 to 19 took 79 of its 172 minutes for about 1,100 met1 markers.
+     - medium
+     - Still open: the markers' places are to be read before any change to capacity.
+     - run 17

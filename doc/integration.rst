@@ -114,7 +114,9 @@ buf_4 driving the clock port. Without that driving cell the latest arrival is
 15e). The timing views give the clock tree paths that the top sees
 (``min_clock_tree_path`` and ``max_clock_tree_path``, clk_core 2.665 and
 3.395 ns at ss on run 15e), which lie lower still. The cause of the remaining
-difference has not been found.
+difference has not been found. Run 17e, with the third clock tree, measures
+clk_core at 2.688 to 3.203 ns with the driving cell; its views have not been
+built, so the views' figures above are still run 15e's.
 
 Port budgets
 ------------

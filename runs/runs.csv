@@ -25,3 +25,6 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 15n2,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,210,,"gpl 45, cts to grt 20 at 5 threads",narrowed revision placed at density 0.60; 148 met3 and 60 met4 overflows; global route alone with met3 at 0.0 on its repaired database: no overflow
 16n,16_eco_rounds_tree_and_narrow_route.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-1.73,-34.31,0.09,0,,"cts to grt 22 and detailed route 203 at 10 threads, stopped","narrowed revision on commit 26746a0 (third clock tree, met3 0.0) from 15n2 placement; clk_core 2.724 to 3.191 ns at placement; 6610 diodes and 390 jumpers at global route; slack is the global-route estimate after the antenna step; detours at the gaps' mouths; detailed route stopped after pass 11 with 2483 violations, still converging"
 15e3,16_eco_rounds_tree_and_narrow_route.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,-0.126,-0.25,0.05,,,"repair 2 and route 82 at 6 threads; antenna step stopped after 65","second ECO round on 15e, sizing and pin swaps only, setup margin 0.40 ns, slew margin 20%; 228 cells; flow timing at sign-off RC on the routed database before the antenna step; 8 slew and 1 capacitance pins; no final database, no sign-off"
+17,17_third_tree_routed.rst,flat,detailed route,,,2264.12 x 1509.60,,-0.29,-1.32,0.06,0,0,"cts and repair 3, grt 5, detailed route 172 and antenna round 51 at 10 threads","commit 5d261ae from run 15's placed database (stamps matched); third clock tree: clk_core 2.689 to 3.203 ns routed (skew 0.514), clk_cfg 2.453 to 2.799; 5818 diodes and 392 jumpers at global route, 260 in the antenna round, 7 antenna nets left; flow timing at sign-off RC; 191 slew and 15 capacitance pins"
+17e,17_third_tree_routed.rst,flat,GDS,127297,0.823,2264.12 x 1509.60,43.35,-0.013,-0.013,0.059,0,0,"ECO round 1: repair 3, route 18, antenna step 12 at 10 threads; final 3 at 14; sign-off at -j 12","run 17 after the first ECO round (25 cells, 72 nets); second round stopped at its start; sign-off figures; 25 slew and 3 capacitance pins at ss; no antenna net; make checks pass but for the pending rows of the clock targets, which now pass"
+17n,17_third_tree_routed.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.10,0,,"grt 7 and second repair 3, detailed route 172 at 5 threads, stopped","narrowed revision on commit 3e1a0b0 from run 16n's repaired database: no channel region adjustment (-3.85 ns before repair against -7.57), second timing repair after the antenna step (-0.34 to 0.00); slack is the global-route estimate; detailed route 149412, 127718, 123918 violations after passes 0 to 2 (met1 shorts 89500 after pass 0, against 59563 with the region), stopped"
