@@ -115,8 +115,8 @@ buf_4 driving the clock port. Without that driving cell the latest arrival is
 (``min_clock_tree_path`` and ``max_clock_tree_path``, clk_core 2.665 and
 3.395 ns at ss on run 15e), which lie lower still. The cause of the remaining
 difference has not been found. Run 17e, with the third clock tree, measures
-clk_core at 2.688 to 3.203 ns with the driving cell; its views have not been
-built, so the views' figures above are still run 15e's.
+clk_core at 2.688 to 3.203 ns with the driving cell, and its views give 2.327
+and 2.817 ns.
 
 Port budgets
 ------------

@@ -168,6 +168,17 @@ ns against 1.5), and ``u_res_buf.u_bank_q``'s ``dout1[4]`` drives 36.58 fF
 against its 27.56 fF limit, at every corner: the SRAM's own output must get a
 buffer nearer to it.
 
+Views of run 17e
+----------------
+
+``make views compare-views`` ran on run 17e's final database at five threads
+in 4.8 minutes. All 156 comparisons (port setup and hold on each interface,
+and clock insertion, at ss, tt and ff) lie within 0.4 ps of the block's flat
+timing at the same corner. The views' clock insertion at ss: clk_core 2.327
+to 2.817 ns, clk_cfg 2.298 to 2.626 ns (``min_clock_tree_path`` and
+``max_clock_tree_path``), without the port's driving cell; tt 1.286 to 1.577
+and ff 0.861 to 1.060 ns for clk_core.
+
 Narrowed revision: the channel's region adjustment
 --------------------------------------------------
 
@@ -264,4 +275,3 @@ Not run
   the whole base with sign-off.
 - The second ECO round of run 17: stopped at its start.
 - The narrowed revision: no routed database, no views, no sign-off.
-- Views of run 17e: not built (``make views`` on run 15e's database stands).
