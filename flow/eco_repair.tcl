@@ -21,6 +21,58 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# A macro's output cannot be sized, and repair_design does not buffer it: run 17e left
+# u_res_buf.u_bank_q's dout1[4] at 36.6 fF against the SRAM view's 27.6 fF at every corner.
+# Each macro output that the source's report lists over its capacitance limit gets a buffer
+# 2 um outside the macro edge nearest to the pin, which then drives the whole net.
+source $::env(PROJECT_ROOT)/flow/sram_drivers.tcl
+proc macro_outputs_over_capacitance {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set start [string first "max capacitance" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set text [string range $text $start end]
+  set end [string first "max fanout" $text]
+  if {$end >= 0} {
+    set text [string range $text 0 $end]
+  }
+  # The report prints names without the database's escapes.
+  set macros [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [string map {\\ ""} [$inst getName]] $inst
+    }
+  }
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line - inst_name pin_name]} {
+      continue
+    }
+    if {[dict exists $macros $inst_name]} {
+      lappend found [list [dict get $macros $inst_name] $pin_name]
+    }
+  }
+  return $found
+}
+set count 0
+foreach entry [macro_outputs_over_capacitance $build/reports/${source}_electrical.txt] {
+  lassign $entry inst pin_name
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_repair: [$inst getName]/$pin_name is not a connected pin"
+  }
+  lassign [point_beside_pin $iterm [ord::microns_to_dbu 2.0]] bx by
+  incr count
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$iterm getNet] getName] \
+    -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+    -buffer_name macro_output_buffer_$count
+  utl::report "eco: [$inst getName]/$pin_name gets a buffer at its net's driver"
+}
+
 if {$::env(ECO_ELECTRICAL) > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }

@@ -1,3 +1,17 @@
+# A point $offset (database units) outside the edge of its macro that is nearest to the pin.
+proc point_beside_pin {iterm offset} {
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 # A buffer next to each SRAM signal input. The macros' inputs are met4 pins whose LEF area is
 # small (0.06 um2 at run time), so a long met4 stretch into the pin breaks the antenna rule
 # even with diodes: 109 of run 13's 114 nets left after routing were SRAM inputs, and all 17
@@ -13,22 +27,12 @@ proc place_sram_drivers {cell offset_um} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      # the macro edge nearest to the pin, and a point outside it
-      set edges [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] - bx by
+      lassign [point_beside_pin $iterm $offset] bx by
       set sta_pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
       if {$sta_pin eq "NULL" || $sta_pin eq ""} {
         error "place_sram_drivers: no timing pin for [$inst getName]/[$mterm getName]"
