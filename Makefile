@@ -49,12 +49,9 @@ $(BUILD)/sram/.done: $(BUILD)/sram.inputs
 	touch $@
 
 # The narrowed revision starts from the base's stitched netlist, outline and pins, without
-# resynthesis, scan replacement or stitching. Its stages from the power grid on are the base's.
-GRT_TCL := flow/grt.tcl
-GRT_REPAIR_TCL := flow/grt_repair.tcl
+# resynthesis, scan replacement or stitching. Its stages from the power grid on are the base's,
+# with its own placement density (flow/narrow/gpl.tcl).
 ifeq ($(REVISION),narrow)
-GRT_TCL := flow/narrow/grt.tcl flow/grt.tcl
-GRT_REPAIR_TCL := flow/narrow/grt_repair.tcl flow/grt_repair.tcl
 export BASE_BUILD_DIR := $(abspath $(BASE_BUILD))
 RUN_NARROW = $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/narrow/$(1).tcl
 
@@ -150,15 +147,15 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_repair.odb.inputs
 cts: $(BUILD)/6_repair.odb
 
 # global route with antenna repair, detailed route, ECO and fill
-$(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) $(GRT_TCL) flow/grt_layers.tcl \
-  $(GRT_REPAIR_TCL)))
+$(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) flow/grt.tcl flow/grt_layers.tcl \
+  flow/grt_repair.tcl))
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log $(firstword $(GRT_TCL))
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log $(firstword $(GRT_REPAIR_TCL))
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log flow/grt.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log flow/grt_repair.tcl
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
-$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
 $(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))

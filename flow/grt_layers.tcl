@@ -36,13 +36,10 @@ set inset [ord::microns_to_dbu 50]
 lassign $channel left bottom right top
 set channel [lmap value [list [expr {$left + $inset}] [expr {$bottom + $inset}] [expr {$right - $inset}] \
   [expr {$top - $inset}]] {ord::dbu_to_microns $value}]
-# The narrowed revision sets its own figures (flow/narrow/grt.tcl, flow/narrow/grt_repair.tcl).
-if {![info exists ::channel_adjustment]} {
-  set ::channel_adjustment {0.25 0.22}
-}
-lassign $::channel_adjustment channel_met1 channel_met2
-if {$channel_met1 > 0 || $channel_met2 > 0} {
-  set_global_routing_region_adjustment $channel -layer met1 -adjustment $channel_met1
-  set_global_routing_region_adjustment $channel -layer met2 -adjustment $channel_met2
-  utl::report "grt: channel [join $channel { }] um, adjustment $channel_met1 on met1 and $channel_met2 on met2"
-}
+# The narrowed revision uses the same region. Without it (run 17n) the router's first two
+# passes left 149,412 and 127,718 markers against 118,650 and 87,412 with it (run 16n), though
+# global routing read -3.85 ns before repair against -7.57: timing is repaired again after the
+# antenna step (flow/grt_repair.tcl), detailed routing is not.
+set_global_routing_region_adjustment $channel -layer met1 -adjustment 0.25
+set_global_routing_region_adjustment $channel -layer met2 -adjustment 0.22
+utl::report "grt: channel [join $channel { }] um, adjustment 0.25 on met1 and 0.22 on met2"

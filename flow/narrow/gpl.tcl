@@ -4,18 +4,21 @@ proc repair_tie_fanout {args} {}
 proc buffer_ports {args} {}
 
 # The base places 45.5% of its free area at a target density of 0.50 (run 15, GPL-0019). Here
-# the same cells fill 54.0% (run 15n), so the placer raised 0.50 to a uniform 0.54 (GPL-0302)
-# and spread logic evenly over the gaps and the columns beside the SRAMs: 43 to 57% there
-# against 4 to 27% in the base's columns, and global routing overflowed by 508 where the
-# through nets to the outer strips pass (run 15n). The target keeps the base's headroom over
-# the utilization, 0.50 / 45.5% x 54.0% = 0.59, rounded up to 0.60.
+# the same cells fill 54.0% (run 15n). At a uniform 0.54 the columns beside the upper SRAMs
+# filled as much as the channel, and global routing overflowed by 508 where the through nets to
+# the outer strips pass (run 15n, met3 then at 0.05). At 0.60 the channel held 55.0 to 55.7% and
+# the columns 19 to 29% (run 15n2); routed, 88% of the router's markers after its second pass
+# lay in the channel, 80% of them met1 shorts and spacing (run 17n, 20,367 in the report), and
+# the channel's cells, repair and diodes included, covered 52 to 69% of it against 44 to 60% in
+# the base (run 17n against run 17, 100 um columns). The target is 0.55: with met3 at 0.0 the
+# columns can carry more logic than in run 15n, and the channel comes nearer the base's.
 rename global_placement base_global_placement
 proc global_placement {args} {
   set at [lsearch -exact $args -density]
   if {$at < 0} {
     error "narrow gpl: the base's global_placement call has no -density"
   }
-  lset args [expr {$at + 1}] 0.60
+  lset args [expr {$at + 1}] 0.55
   base_global_placement {*}$args
 }
 source $::env(PROJECT_ROOT)/flow/gpl.tcl
