@@ -8,8 +8,11 @@
 # block, and run 14's first round with 2,518 diodes had not converged after 16 iterations),
 # so the SRAM drivers and the global-route diodes are meant to leave it little to do. The
 # database before the round is written to $checkpoint.
+# The router's markers are also written every fourth pass, to show where its tail is spent:
+# in run 17 passes 9 to 19 took 79 of its 172 minutes on 1,192 to 111 markers, with each pass
+# near one thread's time (cpu 7:30 against 7:23 elapsed at ten threads in pass 15).
 proc route_with_antennas {drc_report antenna_report checkpoint} {
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
   write_db $checkpoint
   if {[check_antennas]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
