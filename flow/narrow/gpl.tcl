@@ -9,16 +9,18 @@ proc buffer_ports {args} {}
 # the outer strips pass (run 15n, met3 then at 0.05). At 0.60 the channel held 55.0 to 55.7% and
 # the columns 19 to 29% (run 15n2); routed, 88% of the router's markers after its second pass
 # lay in the channel, 80% of them met1 shorts and spacing (run 17n, 20,367 in the report), and
-# the channel's cells, repair and diodes included, covered 52 to 69% of it against 44 to 60% in
-# the base (run 17n against run 17, 100 um columns). The target is 0.55: with met3 at 0.0 the
-# columns can carry more logic than in run 15n, and the channel comes nearer the base's.
+# the channel's west half, cells, repair and diodes included, was 45 to 69% full against 44 to
+# 60% in the base (run 17n against run 17, 100 um columns). At 0.55 the channel held 49.0% and
+# the columns 39 to 46%, and global routing overflowed by 323 at the residual banks' channel
+# edges and at the columns' mouths (run 18n). The target is 0.575: the channel 50.4%, the
+# columns 28 to 36%, and global routing without overflow (run 18n2).
 rename global_placement base_global_placement
 proc global_placement {args} {
   set at [lsearch -exact $args -density]
   if {$at < 0} {
     error "narrow gpl: the base's global_placement call has no -density"
   }
-  lset args [expr {$at + 1}] 0.55
+  lset args [expr {$at + 1}] 0.575
   base_global_placement {*}$args
 }
 source $::env(PROJECT_ROOT)/flow/gpl.tcl
