@@ -155,10 +155,10 @@ requirement was eased.
    * - L12
      - The channel's region adjustment, which spares the base's router, detoured the narrowed revision's long nets through the gaps and along the top strip (-7.57 ns before repair against -3.85 ns without it).
      - high
-     - The narrowed revision drops the region, and a second timing repair follows the antenna step where it leaves a setup miss; the narrowed channel then overfills met1 at detailed route (149,412 violations after the first pass), so the fault stays open.
+     - Without the region the narrowed channel overfilled met1 at detailed route (149,412 violations after the first pass, run 17n), so the region is back, a second timing repair follows the antenna step, and the channel holds less logic: at a placement density of 0.575 it is 50.4% full and global routing has no overflow (run 18n2, 0.00 ns after the second repair); 0.55 overflowed at the columns' mouths (run 18n). Open until the narrowed revision routes.
      - run 17n
    * - L13
      - The detailed router's tail sets the base's run time: passes 9 to 19 took 79 of its 172 minutes for about 1,100 met1 markers.
      - medium
-     - Still open: the markers' places are to be read before any change to capacity.
+     - Still open. In the tail each pass runs near one thread's time, and ECO rounds show it too (run 18: 120 minutes for round 1's 150 nets). The router now writes its markers every fourth pass to place them (commit 7d575d5); no route has yet run with it to the tail.
      - run 17
