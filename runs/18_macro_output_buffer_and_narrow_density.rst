@@ -11,7 +11,7 @@ against the SRAM view's 27.56 fF at every corner. The last is a macro output:
 run 17e. The ECO's repair step now gives each macro output that the source's
 report lists over its capacitance limit a ``buf_4`` 2 um outside the nearest
 macro edge, which then drives the whole net (``flow/eco_repair.tcl``, commit
-90464cc). The buffer went in at (1056.6, 1079.8) um, below the macro's south
+520be0c). The buffer went in at (1056.6, 1079.8) um, below the macro's south
 edge at 1088.15 um, 57 um from the net's load.
 
 Run 18 is make's ECO stage on that commit's scripts, from run 17's routed
@@ -92,7 +92,7 @@ Narrowed revision, run 18n: placement density 0.55
 
 From that reading, the narrowed revision placed at a target density of 0.55
 in place of 0.60, so that the gaps and columns take logic from the channel,
-and global routing took the base's channel region again (commit ab1c321). The
+and global routing took the base's channel region again (commit 4aa29a2). The
 share of each region at global placement (same measure, placement databases):
 
 .. list-table::

@@ -28,6 +28,6 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 17,17_third_tree_routed.rst,flat,detailed route,,,2264.12 x 1509.60,,-0.29,-1.32,0.06,0,0,"cts and repair 3, grt 5, detailed route 172 and antenna round 51 at 10 threads","commit 5d261ae from run 15's placed database (stamps matched); third clock tree: clk_core 2.689 to 3.203 ns routed (skew 0.514), clk_cfg 2.453 to 2.799; 5818 diodes and 392 jumpers at global route, 260 in the antenna round, 7 antenna nets left; flow timing at sign-off RC; 191 slew and 15 capacitance pins"
 17e,17_third_tree_routed.rst,flat,GDS,127297,0.823,2264.12 x 1509.60,43.35,-0.013,-0.013,0.059,0,0,"ECO round 1: repair 3, route 18, antenna step 12 at 10 threads; final 3 at 14; sign-off at -j 12","run 17 after the first ECO round (25 cells, 72 nets); second round stopped at its start; sign-off figures; 25 slew and 3 capacitance pins at ss; no antenna net; make checks pass but for the pending rows of the clock targets, which now pass"
 17n,17_third_tree_routed.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.10,0,,"grt 7 and second repair 3, detailed route 172 at 5 threads, stopped","narrowed revision on commit 3e1a0b0 from run 16n's repaired database: no channel region adjustment (-3.85 ns before repair against -7.57), second timing repair after the antenna step (-0.34 to 0.00); slack is the global-route estimate; detailed route 149412, 127718, 123918 violations after passes 0 to 2 (met1 shorts 89500 after pass 0, against 59563 with the region), stopped"
-18,18_macro_output_buffer_and_narrow_density.rst,flat,ECO,,,2264.12 x 1509.60,,,,,,,"ECO round 1 120 (repair, route and antenna step) and round 2 route stopped after 180 at 10 threads","make's ECO stage on commit 90464cc from run 17's route: a buf_4 beside u_res_buf.u_bank_q dout1[4] (36.58 fF against 27.56); round 1 26 cells and 150 nets, then 2 setup endpoints and 50 slew and capacitance pins at sign-off RC; round 2 205 cells resized and 1257 nets; round 2 stopped in its first route with 1 marker left (pass 48, stubborn tiles); no final database"
-18n,18_macro_output_buffer_and_narrow_density.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,323,,"gpl 42, tree and repair 5, grt 5 at 5 threads","narrowed revision on commit ab1c321: density 0.55 and the channel region again; channel 49.0% and columns 39 to 46% at placement; overflow 323 (met4 164) at the residual banks' channel edges and the columns' mouths; global route alone without the region 232 overflows and -9.14 ns before repair"
+18,18_macro_output_buffer_and_narrow_density.rst,flat,ECO,,,2264.12 x 1509.60,,,,,,,"ECO round 1 120 (repair, route and antenna step) and round 2 route stopped after 180 at 10 threads","make's ECO stage on commit 520be0c from run 17's route: a buf_4 beside u_res_buf.u_bank_q dout1[4] (36.58 fF against 27.56); round 1 26 cells and 150 nets, then 2 setup endpoints and 50 slew and capacitance pins at sign-off RC; round 2 205 cells resized and 1257 nets; round 2 stopped in its first route with 1 marker left (pass 48, stubborn tiles); no final database"
+18n,18_macro_output_buffer_and_narrow_density.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,323,,"gpl 42, tree and repair 5, grt 5 at 5 threads","narrowed revision on commit 4aa29a2: density 0.55 and the channel region again; channel 49.0% and columns 39 to 46% at placement; overflow 323 (met4 164) at the residual banks' channel edges and the columns' mouths; global route alone without the region 232 overflows and -9.14 ns before repair"
 18n2,18_macro_output_buffer_and_narrow_density.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,0.00,0.00,0.10,0,,"gpl 40, tree and repair 4, grt 7, second repair 3, detailed route stopped after 72 in pass 0 at 5 threads","narrowed revision at density 0.575 with the channel region: channel 50.4% and columns 28 to 36% at placement; clk_core 2.917 to 3.294 ns at placement; -9.25 ns before repair; 6756 diodes and 403 jumpers; slack is the global-route estimate after the second repair"
