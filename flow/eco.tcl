@@ -7,17 +7,25 @@ set reports $build/reports
 set flow $::env(PROJECT_ROOT)/flow
 
 # Each round: its database, the margins its repairs aim at (setup in ns, slew and capacitance
-# in percent of the limit, hold in ns) and the moves its setup repair may not make.
+# in percent of the limit, hold in ns), the moves its setup repair may not make, and whether
+# the nets that the round before left over a slew or capacitance limit get a buffer halfway
+# (flow/eco_repair.tcl).
 # Round 1 aims at the limits. In run 15e it changed 21 cells: its repair_timing reported
 # +0.048 ns on the paths it had sized, which read -0.337 ns once routed and extracted, and the
 # 35 diodes of its antenna round, added after repair_design, left 21 slew and capacitance
-# misses on the long nets that carry them. Round 2 starts from round 1's routed database and
-# keeps margins of that size. It sizes and swaps pins only: with cloning and buffering allowed
-# (run 15e2), a clone of lane 1's op_conj buffer went 326 um from its flop, whose sdfxtp_1 then
-# drove 162 fF in 2.37 ns, and 87 endpoints missed by up to 1.80 ns.
+# misses on the long nets that carry them. Later rounds start from the round before. They size
+# and swap pins only: with cloning and buffering allowed (run 15e2), a clone of lane 1's
+# op_conj buffer went 326 um from its flop, whose sdfxtp_1 then drove 162 fF in 2.37 ns, and
+# 87 endpoints missed by up to 1.80 ns. Their setup margin is 0.15 ns: run 18's round 1
+# reported +0.030 ns and read -0.082 ns once routed, and on its database 9 endpoints lie within
+# 0.15 ns, which sizing took to +0.115 ns with 10 cells in a trial; at 0.40 ns and a 20% slew
+# margin its round 2 changed 205 cells and 1,257 nets, and its route had not finished after
+# 180 minutes. The slew misses that a round leaves sit on a few long nets (three after run
+# 18's round 1), which the halfway buffers mend, so repair_design keeps no margin.
 set rounds {
-  {8_eco_1 0.0 0 0.02 {}}
-  {8_eco_2 0.40 20 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal}}
+  {8_eco_1 0.0 0 0.02 {} 0}
+  {8_eco_2 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1}
+  {8_eco_3 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1}
 }
 
 proc run_openroad {log script environment} {
@@ -46,7 +54,7 @@ set source 8_route
 set round 0
 foreach spec $rounds {
   incr round
-  lassign $spec stage setup_margin slew_margin hold_margin setup_options
+  lassign $spec stage setup_margin slew_margin hold_margin setup_options long_nets
   if {$round < $first} {
     set source $stage
     continue
@@ -81,7 +89,7 @@ foreach spec $rounds {
   run_openroad $build/logs/eco_repair_$round.log $flow/eco_repair.tcl [list ECO_SOURCE=$source \
     ECO_STAGE=$stage ECO_SETUP=$setup ECO_HOLD=$hold ECO_ELECTRICAL=$electrical \
     ECO_SETUP_MARGIN=$setup_margin ECO_SLEW_MARGIN=$slew_margin ECO_HOLD_MARGIN=$hold_margin \
-    ECO_SETUP_OPTIONS=$setup_options]
+    ECO_SETUP_OPTIONS=$setup_options ECO_LONG_NETS=$long_nets]
 
   # Should the router stop on a pin without an access point (DRT-1231), that pin's net
   # loses its wires as well and the router runs again.

@@ -27,24 +27,26 @@ global_route -start_incremental
 # Each macro output that the source's report lists over its capacitance limit gets a buffer
 # 2 um outside the macro edge nearest to the pin, which then drives the whole net.
 source $::env(PROJECT_ROOT)/flow/sram_drivers.tcl
-proc macro_outputs_over_capacitance {report} {
+# Pins that a report of report_check_types lists in one of its sections ("max slew",
+# "max capacitance"), as {instance pin} pairs. The report prints names without the database's
+# escapes, so instances are matched on their unescaped names.
+proc listed_pins {report section} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set start [string first "max capacitance" $text]
+  set start [string first $section $text]
   if {$start < 0} {
     return {}
   }
-  set text [string range $text $start end]
-  set end [string first "max fanout" $text]
+  set text [string range $text [expr {$start + [string length $section]}] end]
+  set end [string first "\nmax " $text]
   if {$end >= 0} {
     set text [string range $text 0 $end]
   }
-  # The report prints names without the database's escapes.
-  set macros [dict create]
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      dict set macros [string map {\\ ""} [$inst getName]] $inst
+  if {![info exists ::unescaped]} {
+    set ::unescaped [dict create]
+    foreach inst [$::block getInsts] {
+      dict set ::unescaped [string map {\\ ""} [$inst getName]] $inst
     }
   }
   set found {}
@@ -52,11 +54,30 @@ proc macro_outputs_over_capacitance {report} {
     if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line - inst_name pin_name]} {
       continue
     }
-    if {[dict exists $macros $inst_name]} {
-      lappend found [list [dict get $macros $inst_name] $pin_name]
+    if {![dict exists $::unescaped $inst_name]} {
+      error "eco_repair: $report lists $inst_name/$pin_name, which is not in the database"
+    }
+    lappend found [list [dict get $::unescaped $inst_name] $pin_name]
+  }
+  return $found
+}
+proc macro_outputs_over_capacitance {report} {
+  set found {}
+  foreach entry [listed_pins $report "max capacitance"] {
+    if {[[[lindex $entry 0] getMaster] isBlock]} {
+      lappend found $entry
     }
   }
   return $found
+}
+# An instance name that is not yet taken: $prefix followed by the lowest free number from $count.
+proc free_name {prefix count_var} {
+  upvar $count_var count
+  incr count
+  while {[$::block findInst $prefix$count] ne "NULL"} {
+    incr count
+  }
+  return $prefix$count
 }
 set count 0
 foreach entry [macro_outputs_over_capacitance $build/reports/${source}_electrical.txt] {
@@ -66,11 +87,94 @@ foreach entry [macro_outputs_over_capacitance $build/reports/${source}_electrica
     error "eco_repair: [$inst getName]/$pin_name is not a connected pin"
   }
   lassign [point_beside_pin $iterm [ord::microns_to_dbu 2.0]] bx by
-  incr count
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$iterm getNet] getName] \
     -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
-    -buffer_name macro_output_buffer_$count
+    -buffer_name [free_name macro_output_buffer_ count]
   utl::report "eco: [$inst getName]/$pin_name gets a buffer at its net's driver"
+}
+
+# Round 2 and later: a net that the round before left over a slew or capacitance limit, and that
+# a standard cell drives, is a long wire that sizing did not mend. In run 18 round 1 left three
+# such nets (an xor2_4, a nand3_4 and a buf_2 each driving one far load through 10 to 21
+# antenna diodes, 1.51 to 1.58 ns against 1.5), and its repair_design had reported them mended:
+# it times a net that it has changed without parasitics (EST-0027). Such a net gets a buffer
+# halfway between its driver and its loads' centre, moved out of any macro, which then
+# drives all of its loads; both halves are then about half as long.
+proc point_outside_macros {x y offset} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] - $offset || $x >= [$box xMax] + $offset ||
+        $y <= [$box yMin] - $offset || $y >= [$box yMax] + $offset} {
+      continue
+    }
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+    lassign [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2] x y
+  }
+  return [list $x $y]
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set long_nets [dict create]
+if {$::env(ECO_LONG_NETS) > 0} {
+  set report $build/reports/${source}_electrical.txt
+  foreach entry [concat [listed_pins $report "max slew"] [listed_pins $report "max capacitance"]] {
+    lassign $entry inst pin_name
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_repair: [$inst getName]/$pin_name is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict set long_nets [$net getName] [list $net $driver]
+  }
+}
+set long_count 0
+dict for {name entry} $long_nets {
+  lassign $entry net driver
+  set sx 0
+  set sy 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr loads
+  }
+  if {$loads == 0} {
+    continue
+  }
+  lassign [pin_centre $driver] dx dy
+  set mx [expr {($dx + $sx / $loads) / 2}]
+  set my [expr {($dy + $sy / $loads) / 2}]
+  lassign [point_outside_macros $mx $my [ord::microns_to_dbu 2.0]] bx by
+  set buffer_name [free_name long_net_buffer_ long_count]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name \
+    -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] -buffer_name $buffer_name
+  utl::report "eco: net $name ([[$driver getInst] getName], $loads loads) gets $buffer_name at\
+    [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]"
 }
 
 if {$::env(ECO_ELECTRICAL) > 0} {
