@@ -31,3 +31,8 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 18,18_macro_output_buffer_and_narrow_density.rst,flat,ECO,,,2264.12 x 1509.60,,,,,,,"ECO round 1 120 (repair, route and antenna step) and round 2 route stopped after 180 at 10 threads","make's ECO stage on commit 520be0c from run 17's route: a buf_4 beside u_res_buf.u_bank_q dout1[4] (36.58 fF against 27.56); round 1 26 cells and 150 nets, then 2 setup endpoints and 50 slew and capacitance pins at sign-off RC; round 2 205 cells resized and 1257 nets; round 2 stopped in its first route with 1 marker left (pass 48, stubborn tiles); no final database"
 18n,18_macro_output_buffer_and_narrow_density.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,323,,"gpl 42, tree and repair 5, grt 5 at 5 threads","narrowed revision on commit 4aa29a2: density 0.55 and the channel region again; channel 49.0% and columns 39 to 46% at placement; overflow 323 (met4 164) at the residual banks' channel edges and the columns' mouths; global route alone without the region 232 overflows and -9.14 ns before repair"
 18n2,18_macro_output_buffer_and_narrow_density.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,0.00,0.00,0.10,0,,"gpl 40, tree and repair 4, grt 7, second repair 3, detailed route stopped after 72 in pass 0 at 5 threads","narrowed revision at density 0.575 with the channel region: channel 50.4% and columns 28 to 36% at placement; clk_core 2.917 to 3.294 ns at placement; -9.25 ns before repair; 6756 diodes and 403 jumpers; slack is the global-route estimate after the second repair"
+19,19_long_net_buffers.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,,"repair and first route 18.7 at 6 threads; lost in the antenna step","make's ECO stage on commit 92f628d from run 18's round-1 database, round 2 only: three buf_4 halfway along the long nets, 9 cells resized and one pin swap (+0.115 ns on the resizer's estimate), 12 cells and 74 nets; first route to 0 markers; 2 antenna nets; lost with the machine before its second route ended; no timing after the round"
+19n,19_long_net_buffers.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,,,,,,"pin access 3.7 at 9 threads; lost after about 60","narrowed revision's detailed route again from run 18n2's global route on commit 94f0dcb, markers every fourth pass; lost with the machine; no count kept"
+21b,21_mouth_blockages_and_clock_layers.rst,flat,global route,,,2264.12 x 1509.60,,-6.94,-286.81,0.10,0,,"gpl to grt about 46 at 3 threads beside 21n","trial, not committed: run 20's flow with soft placement blockages at the four gap mouths; no overflow, but 6.10 m of wire against 5.81 m and -6.94 ns before repair against -1.09 ns (0.00 after the second repair); rejected"
+21n,21_mouth_blockages_and_clock_layers.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,1460,,"gpl to grt about 51 at 3 threads beside 21b","trial, not committed: the narrowed revision with the same mouth blockages; overflow 1460 against run 20's 540; 6.43 m of wire; rejected"
+21c,21_mouth_blockages_and_clock_layers.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,253,,"global route alone 6 at 3 threads, twice side by side","trial, not committed: global routing alone on run 20's narrowed repaired database with clocks allowed on met2 to met4: overflow 253 (met1 26, met2 90, met3 86, met4 51) against 540 with met3 to met4; no timing"
