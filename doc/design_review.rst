@@ -160,5 +160,15 @@ requirement was eased.
    * - L13
      - The detailed router's tail sets the base's run time: passes 9 to 19 took 79 of its 172 minutes for about 1,100 met1 markers.
      - medium
-     - Still open. In the tail each pass runs near one thread's time, and ECO rounds show it too (run 18: 120 minutes for round 1's 150 nets). The router now writes its markers every fourth pass to place them (commit 7d575d5); no route has yet run with it to the tail.
-     - run 17
+     - Still open. In run 20 the route took 112 minutes at eight threads and its passes 8 to 12 ran on one to two threads; 62% of the markers after pass 8 lay within 30 um of the gaps between the SRAMs, at their mouths into the channel. Soft placement blockages at the mouths lengthened the wires by 5 to 7% and were rejected at global route (run 21).
+     - run 17, run 20
+   * - L14
+     - The clock trees' upper buffers stand in the gaps between the SRAMs, where the strips' nets run, and clock nets may use met3 and met4 only: routed, a gated branch in the gap between RES0 and CORR1 drove 0.515 pF, and clk_core reached 4.099 ns (skew 1.032 ns) against 3.239 ns on placement parasitics.
+     - high
+     - Open. Candidates: clock nets routed before the signals, or allowed on met2 (which halved the narrowed revision's global-route overflow, run 21c).
+     - run 20
+   * - L15
+     - The flow's timing check at sign-off RC read hold +0.05 ns where sign-off found -0.098 ns at ff and -0.072 ns at tt on paths from the input port cfg_wdata[0], so the ECO did not repair them; the cause of the difference was not traced.
+     - high
+     - Open.
+     - run 20

@@ -36,3 +36,5 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 21b,21_mouth_blockages_and_clock_layers.rst,flat,global route,,,2264.12 x 1509.60,,-6.94,-286.81,0.10,0,,"gpl to grt about 46 at 3 threads beside 21n","trial, not committed: run 20's flow with soft placement blockages at the four gap mouths; no overflow, but 6.10 m of wire against 5.81 m and -6.94 ns before repair against -1.09 ns (0.00 after the second repair); rejected"
 21n,21_mouth_blockages_and_clock_layers.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,1460,,"gpl to grt about 51 at 3 threads beside 21b","trial, not committed: the narrowed revision with the same mouth blockages; overflow 1460 against run 20's 540; 6.43 m of wire; rejected"
 21c,21_mouth_blockages_and_clock_layers.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,253,,"global route alone 6 at 3 threads, twice side by side","trial, not committed: global routing alone on run 20's narrowed repaired database with clocks allowed on met2 to met4: overflow 253 (met1 26, met2 90, met3 86, met4 51) against 540 with met3 to met4; no timing"
+20,20_make_signoff_from_empty.rst,flat,GDS,128438,0.833,2264.12 x 1509.60,43.90,0.009,0.00,-0.098,0,0,"make signoff from empty at 8 threads: synthesis 2, floorplan to power grid 0.3, gpl 29, stitch and dpl 1, cts 2.5, repair 1, grt 6, detailed route 112 and antenna round 56, ECO 75 (three rounds), final, GDS and timing 5; sign-off 25.5 at -j 10","make signoff on commit 92f628d from an empty build folder; ECO 30 cells in three rounds; flow check at sign-off RC setup and hold met, 6 slew and 1 capacitance pins; sign-off on 93dec2f: SIGNOFF FAIL, 26 pass, slack (hold -0.098 ns at ff on cfg_wdata[0] paths) and clocks (clock slew at tt) fail, electrical open; make measure fails on insertion and skew of both clocks (clk_core 3.067 to 4.099 ns)"
+20n,20_make_signoff_from_empty.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,540,,"gpl 42, cts and repair 4, grt 5 at 7 threads beside the base","narrowed revision in make signoff on commit 92f628d: global routing overflowed by 540 (met3 197, met4 198) along the lower SRAM row's channel edge; make stopped it; a second placement at 5 threads was equal to the byte"
