@@ -155,7 +155,7 @@ $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
-$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
 $(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))
@@ -163,7 +163,10 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.odb.inputs
 	$(call RUN_STAGE,final)
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/gds.sh
 	flow/gds.sh $(BUILD)
-	CHECK_STAGE=9_final $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/timing_9_final.log flow/timing_check.tcl
+	for corner in slow fast; do \
+	  CHECK_STAGE=9_final CHECK_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(BUILD)/logs/timing_9_final_$$corner.log flow/timing_check.tcl || exit 1; \
+	done
 route: $(BUILD)/9_final.gds $(BUILD)/9_final.png
 
 # checks of a placed database, the latest one by default

@@ -22,11 +22,35 @@ set flow $::env(PROJECT_ROOT)/flow
 # margin its round 2 changed 205 cells and 1,257 nets, and its route had not finished after
 # 180 minutes. The slew misses that a round leaves sit on a few long nets (three after run
 # 18's round 1), which the halfway buffers mend, so repair_design keeps no margin.
+# Rounds 4 to 7 edit the clock tree (flow/eco_clock.tcl), and rounds 8 to 10 mend the timing
+# that the new tree leaves. Run 20's round 3 left clk_core at 3.067 to 4.099 ns, clk_cfg at
+# 2.607 to 3.708 ns and 14 clock pins over the slew limit at the typical corner. The clock
+# rounds aim at a latest register by 3.40 ns and a window of 0.50 ns, 0.1 ns inside both
+# targets, since the routes of the edited nets are not known when the edits are chosen.
+# From round 4 on, clock nets may also use met2. With met3 and met4 only, the clock nets that a
+# round routed again around the mouth of the gap between RES0 and CORR1, where those layers
+# are full, came out up to 2.4 times as long (1,079 um against 2,580 um through the strip under
+# RES0), and their registers 0.3 to 0.9 ns later (run 22).
+# Rounds 1 to 7 are timed by the joint check with which run 22 made them, so that make rebuilds
+# the same database; on those databases the check by corner finds three SRAM outputs over their
+# capacitance limit, which the joint check missed (review row L16), and round 9 buffers them.
+# A second tree and balance round after round 6 made the tree worse in run 22: a third
+# inverter on the clk_core port net, which the SDC drives from a buf_4, made every register
+# 0.2 ns later, and the balance round that followed left 914 registers after 3.5 ns against 82.
 set rounds {
-  {8_eco_1 0.0 0 0.02 {} 0}
-  {8_eco_2 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1}
-  {8_eco_3 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1}
+  {8_eco_1 0.0 0 0.02 {} 0 {} met3-met4 joint}
+  {8_eco_2 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met3-met4 joint}
+  {8_eco_3 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met3-met4 joint}
+  {8_eco_4 0.15 0 0.02 {} 1 tree met2-met4 joint}
+  {8_eco_5 0.15 0 0.02 {} 0 balance met2-met4 joint}
+  {8_eco_6 0.15 0 0.02 {} 0 balance met2-met4 joint}
+  {8_eco_7 0.15 0 0.02 {} 0 repeat met2-met4 joint}
+  {8_eco_8 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
+  {8_eco_9 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
+  {8_eco_10 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
 }
+set clock_latest 3.40
+set clock_window 0.50
 
 proc run_openroad {log script environment} {
   exec env {*}$environment openroad -exit -no_init -threads $::env(THREADS) -log $log $script \
@@ -40,8 +64,27 @@ proc violators {stage} {
   return [list $setup $hold [expr {$slew + $capacitance}]]
 }
 
-proc check_timing {stage} {
-  run_openroad $::build/logs/timing_$stage.log $::flow/timing_check.tcl [list CHECK_STAGE=$stage]
+# A joint check times both corners in one session. Otherwise each corner has a session of its
+# own, their counts add up, and the slow corner's slew and capacitance report stands for the
+# stage, since no fast-corner pin has missed a limit that the slow corner met.
+proc check_timing {stage mode} {
+  if {$mode eq "joint"} {
+    run_openroad $::build/logs/timing_$stage.log $::flow/timing_check.tcl [list CHECK_STAGE=$stage]
+    return [violators $stage]
+  }
+  set total {0 0 0 0}
+  foreach corner {slow fast} {
+    run_openroad $::build/logs/timing_${stage}_$corner.log $::flow/timing_check.tcl \
+      [list CHECK_STAGE=$stage CHECK_CORNER=$corner]
+    set handle [open $::reports/${stage}_violators_$corner.txt]
+    lassign [read $handle] - setup - hold - slew - capacitance
+    close $handle
+    set total [lmap sum $total count [list $setup $hold $slew $capacitance] {expr {$sum + $count}}]
+  }
+  file copy -force $::reports/${stage}_electrical_slow.txt $::reports/${stage}_electrical.txt
+  set handle [open $::reports/${stage}_violators.txt w]
+  puts $handle "setup [lindex $total 0] hold [lindex $total 1] slew [lindex $total 2] capacitance [lindex $total 3]"
+  close $handle
   return [violators $stage]
 }
 
@@ -54,14 +97,14 @@ set source 8_route
 set round 0
 foreach spec $rounds {
   incr round
-  lassign $spec stage setup_margin slew_margin hold_margin setup_options long_nets
+  lassign $spec stage setup_margin slew_margin hold_margin setup_options long_nets clock clock_layers check
   if {$round < $first} {
     set source $stage
     continue
   }
   if {$round == $first} {
     if {$round == 1} {
-      set counts [check_timing $source]
+      set counts [check_timing $source joint]
     } else {
       foreach file [list $build/$source.odb $build/${source}_slow.spef $build/${source}_fast.spef \
                       $reports/${source}_drc.rpt $reports/${source}_violators.txt] {
@@ -82,14 +125,25 @@ foreach spec $rounds {
   set markers [regexp -all -line {^violation type:} [read $handle]]
   close $handle
   puts "eco: $markers router markers on $source"
-  if {($setup == 0 && $hold == 0 && $electrical == 0) || $markers > 100} {
+  if {$markers > 100} {
     break
+  }
+  if {$setup == 0 && $hold == 0 && $electrical == 0 && $clock eq ""} {
+    continue
   }
 
   run_openroad $build/logs/eco_repair_$round.log $flow/eco_repair.tcl [list ECO_SOURCE=$source \
     ECO_STAGE=$stage ECO_SETUP=$setup ECO_HOLD=$hold ECO_ELECTRICAL=$electrical \
     ECO_SETUP_MARGIN=$setup_margin ECO_SLEW_MARGIN=$slew_margin ECO_HOLD_MARGIN=$hold_margin \
-    ECO_SETUP_OPTIONS=$setup_options ECO_LONG_NETS=$long_nets]
+    ECO_SETUP_OPTIONS=$setup_options ECO_LONG_NETS=$long_nets ECO_CLOCK=$clock \
+    ECO_CLOCK_LATEST=$clock_latest ECO_CLOCK_WINDOW=$clock_window ECO_CLOCK_LAYERS=$clock_layers]
+  set handle [open $build/${stage}_changes.txt]
+  set changes [string trim [read $handle]]
+  close $handle
+  if {$changes == 0} {
+    puts "eco: round $round changed nothing"
+    continue
+  }
 
   # Should the router stop on a pin without an access point (DRT-1231), that pin's net
   # loses its wires as well and the router runs again.
@@ -98,7 +152,7 @@ foreach spec $rounds {
   set routed 0
   for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
     set log $build/logs/${stage}_route_$attempt.log
-    if {![catch {run_openroad $log $flow/eco_route.tcl [list ECO_STAGE=$stage]}]} {
+    if {![catch {run_openroad $log $flow/eco_route.tcl [list ECO_STAGE=$stage ECO_CLOCK_LAYERS=$clock_layers]}]} {
       set routed 1
       break
     }
@@ -120,7 +174,7 @@ foreach spec $rounds {
   if {!$routed} {
     error "eco: the router stopped on pins without access in four attempts"
   }
-  set counts [check_timing $stage]
+  set counts [check_timing $stage $check]
   lassign $counts setup hold electrical
   puts "eco: after round $round, $setup setup and $hold hold endpoints miss,\
     $electrical pins over a slew or capacitance limit"

@@ -9,7 +9,7 @@ set stage $::env(ECO_STAGE)
 read_stage $source
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock $::env(ECO_CLOCK_LAYERS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach corner $corners {
   read_spef -corner $corner $build/${source}_$corner.spef
@@ -177,19 +177,28 @@ dict for {name entry} $long_nets {
     [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]"
 }
 
-if {$::env(ECO_ELECTRICAL) > 0} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-}
-if {$::env(ECO_HOLD) > 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
-if {$::env(ECO_SETUP) > 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
+# A round that edits the clock tree leaves its changed nets without parasitics, so it repairs
+# no timing: the next round does, on the new tree's extracted wires.
+set clock_edited {}
+set clock_nets [dict create]
+if {$::env(ECO_CLOCK) ne ""} {
+  source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
+} else {
+  if {$::env(ECO_ELECTRICAL) > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  }
+  if {$::env(ECO_HOLD) > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  if {$::env(ECO_SETUP) > 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
+  }
 }
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] ||
+      [lsearch -exact $clock_edited $inst] >= 0} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -246,10 +255,14 @@ foreach inst $changed {
     }
   }
 }
+set clear [dict merge $clear $clock_nets]
 dict for {name net} $clear {
   odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental
 utl::report "eco: [llength $changed] cells added or resized, [dict size $clear] nets to route again"
+set handle [open $build/${stage}_changes.txt w]
+puts $handle [expr {[llength $changed] + [dict size $clear]}]
+close $handle
 write_db $build/${stage}_placed.odb
 

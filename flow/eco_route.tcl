@@ -4,7 +4,7 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set stage $::env(ECO_STAGE)
 read_db $build/${stage}_placed.odb
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock $::env(ECO_CLOCK_LAYERS)
 set reports $build/reports
 
 set block [ord::get_db_block]
