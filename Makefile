@@ -147,11 +147,17 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_repair.odb.inputs
 cts: $(BUILD)/6_repair.odb
 
 # global route with antenna repair, detailed route, ECO and fill
+ifeq ($(REVISION),narrow)
+GRT_FLOW := flow/narrow
+GRT_NARROW := flow/narrow/grt.tcl flow/narrow/grt_repair.tcl flow/narrow/clock_layers.tcl
+else
+GRT_FLOW := flow
+endif
 $(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) flow/grt.tcl flow/grt_layers.tcl \
-  flow/grt_repair.tcl))
+  flow/grt_repair.tcl $(GRT_NARROW)))
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log flow/grt.tcl
-	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log flow/grt_repair.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log $(GRT_FLOW)/grt.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log $(GRT_FLOW)/grt_repair.tcl
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)

@@ -14,6 +14,10 @@ proc buffer_ports {args} {}
 # the columns 39 to 46%, and global routing overflowed by 323 at the residual banks' channel
 # edges and at the columns' mouths (run 18n). The target is 0.575: the channel 50.4%, the
 # columns 28 to 36%, and global routing without overflow (run 18n2).
+# On run 20's start database the same density overflowed by 540 at the mouth of the gap between
+# RES0 and CORR1, whose cells had 303 nets into the channel against 241 in the base. Placement
+# is therefore routability driven here: that gap then held 2,090 cells with 244 such nets, and
+# global routing had no overflow with clocks on met3 and met4 (run 22n, 2.4% more wire).
 rename global_placement base_global_placement
 proc global_placement {args} {
   set at [lsearch -exact $args -density]
@@ -21,6 +25,6 @@ proc global_placement {args} {
     error "narrow gpl: the base's global_placement call has no -density"
   }
   lset args [expr {$at + 1}] 0.575
-  base_global_placement {*}$args
+  base_global_placement {*}$args -routability_driven
 }
 source $::env(PROJECT_ROOT)/flow/gpl.tcl
