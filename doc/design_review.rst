@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L7 from the layout runs. No
+first RTL was being written, and rows L1 to L16 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -163,12 +163,17 @@ requirement was eased.
      - Still open. In run 20 the route took 112 minutes at eight threads and its passes 8 to 12 ran on one to two threads; 62% of the markers after pass 8 lay within 30 um of the gaps between the SRAMs, at their mouths into the channel. Soft placement blockages at the mouths lengthened the wires by 5 to 7% and were rejected at global route (run 21).
      - run 17, run 20
    * - L14
-     - The clock trees' upper buffers stand in the gaps between the SRAMs, where the strips' nets run, and clock nets may use met3 and met4 only: routed, a gated branch in the gap between RES0 and CORR1 drove 0.515 pF, and clk_core reached 4.099 ns (skew 1.032 ns) against 3.239 ns on placement parasitics.
+     - The clock trees' upper buffers stand in the gaps between the SRAMs, where the strips' nets run, and clock nets may use met3 and met4 only: routed, a gated branch in the gap between RES0 and CORR1 drove 0.515 pF, and clk_core reached 4.099 ns (skew 1.032 ns) against 3.239 ns on placement parasitics. Tree cells whose sinks centre over a macro are pushed to its edge, far from driver and loads, and the balancing delay cells were sized on the estimates.
      - high
-     - Open. Candidates: clock nets routed before the signals, or allowed on met2 (which halved the narrowed revision's global-route overflow, run 21c).
-     - run 20
+     - ECO rounds on the routed tree (``flow/eco_clock.tcl``): cells moved beside their driver, twins for slow outputs, delay cells taken out of late branches, repeaters at the far end of long leaf nets, clock nets allowed on met2 from round 4. clk_cfg now meets both targets (2.967 to 3.110 ns), and sign-off's clock slew passes. clk_core is still open at 2.913 to 4.008 ns (skew 1.095 ns): the branches through the mouth of the gap between RES0 and CORR1 stay late. The tree builder itself is unchanged.
+     - run 20, run 22
    * - L15
-     - The flow's timing check at sign-off RC read hold +0.05 ns where sign-off found -0.098 ns at ff and -0.072 ns at tt on paths from the input port cfg_wdata[0], so the ECO did not repair them; the cause of the difference was not traced.
+     - The flow's timing check at sign-off RC read hold +0.05 ns where sign-off found -0.098 ns at ff and -0.072 ns at tt on paths from the input port cfg_wdata[0], so the ECO did not repair them. The port budgets are set against the register at the mean clock arrival, and the flow's check loaded both corners, so its reference register differed from sign-off's, which loads one corner (``u_regs.cfg_rdata[3]``, 0.39 ns ahead of the capture flops at ff); sign-off also times tt, which the flow does not.
      - high
-     - Open.
-     - run 20
+     - The capture flops' late clk_cfg branch was moved (clk_cfg skew 1.101 to 0.143 ns), and the flow's check now runs one corner a session. Sign-off's hold passes.
+     - run 22, sign-off
+   * - L16
+     - With both corners in one session, the flow's check read no SRAM output over its capacitance limit, and OpenSTA's list of violators leaves such a pin out even at one corner, though its worst slack counts it: sign-off found CORR1's ``dout1[22]`` at 28.43 fF against 27.56 after ECO round 8.
+     - medium
+     - The check runs one corner a session and adds the worst capacitance pin to its report when the list is empty and the slack is negative, so that the ECO's macro output buffer sees it.
+     - run 22

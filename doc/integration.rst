@@ -109,14 +109,16 @@ The insertion delay from each clock pin to the block's registers is at most
 3.5 ns at the slow corner, with a skew within 0.6 ns, and the top balances its
 own tree against it. The measured figures are in the README. They are
 arrivals at the registers' and macros' clock pins with the functional SDC's
-buf_4 driving the clock port. Without that driving cell the latest arrival is
-0.25 ns earlier (clk_core 2.798 to 3.564 ns against 3.044 to 3.810 ns on run
-15e). The timing views give the clock tree paths that the top sees
-(``min_clock_tree_path`` and ``max_clock_tree_path``, clk_core 2.665 and
-3.395 ns at ss on run 15e), which lie lower still. The cause of the remaining
-difference has not been found. Run 17e, with the third clock tree, measures
-clk_core at 2.688 to 3.203 ns with the driving cell, and its views give 2.327
-and 2.817 ns.
+buf_4 driving the clock port, on the routed wires at sign-off's maximum RC.
+On run 22's final database clk_cfg arrives at 2.967 to 3.110 ns and clk_core
+at 2.913 to 4.008 ns, so clk_core misses both targets: its latest pin is
+CORR3's ``clk0``, and 207 of its 10,914 pins come after 3.5 ns. The timing
+views give the clock tree paths that the top sees, without the port's driving
+cell (``min_clock_tree_path`` and ``max_clock_tree_path``): clk_core 2.337
+and 3.377 ns, clk_cfg 2.777 and 2.913 ns at ss. They lie below the measured
+arrivals, by about 0.25 ns for the port's driving cell (run 15e) and by more
+for clk_core's latest pin; the pin behind the views' latest path was not
+traced.
 
 Port budgets
 ------------

@@ -38,3 +38,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 21c,21_mouth_blockages_and_clock_layers.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,253,,"global route alone 6 at 3 threads, twice side by side","trial, not committed: global routing alone on run 20's narrowed repaired database with clocks allowed on met2 to met4: overflow 253 (met1 26, met2 90, met3 86, met4 51) against 540 with met3 to met4; no timing"
 20,20_make_signoff_from_empty.rst,flat,GDS,128438,0.833,2264.12 x 1509.60,43.90,0.009,0.00,-0.098,0,0,"make signoff from empty at 8 threads: synthesis 2, floorplan to power grid 0.3, gpl 29, stitch and dpl 1, cts 2.5, repair 1, grt 6, detailed route 112 and antenna round 56, ECO 75 (three rounds), final, GDS and timing 5; sign-off 25.5 at -j 10","make signoff on commit 92f628d from an empty build folder; ECO 30 cells in three rounds; flow check at sign-off RC setup and hold met, 6 slew and 1 capacitance pins; sign-off on 93dec2f: SIGNOFF FAIL, 26 pass, slack (hold -0.098 ns at ff on cfg_wdata[0] paths) and clocks (clock slew at tt) fail, electrical open; make measure fails on insertion and skew of both clocks (clk_core 3.067 to 4.099 ns)"
 20n,20_make_signoff_from_empty.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,540,,"gpl 42, cts and repair 4, grt 5 at 7 threads beside the base","narrowed revision in make signoff on commit 92f628d: global routing overflowed by 540 (met3 197, met4 198) along the lower SRAM row's channel edge; make stopped it; a second placement at 5 threads was equal to the byte"
+22,22_clock_tree_eco.rst,flat,GDS,128426,0.834,2264.12 x 1509.60,43.91,0.227,0.00,0.030,0,0,"ECO rounds 4 to 9 at 8 threads: 18, 40, 48, 4, 8, 11 (129 in all) after run 20's rounds 1 to 3; final, GDS and check 3; sign-off 30 at -j 14","run 20's route through ECO_FIRST_ROUND=4 on commit bef6859: clock tree rounds (1 cell moved, 11 twins, 53 delay cells out, 5 in, 1 leaf driven anew, 6 repeaters), clocks on met2 to met4 from round 4, timing check by corner from round 8, 3 SRAM output buffers in round 9; make measure: clk_cfg 2.967 to 3.110 ns (met), clk_core 2.913 to 4.008 ns (missed); sign-off on commit 45fdca6: SIGNOFF PASS, 29 passed; WNS and hold are sign-off's"
+22t1,22_clock_tree_eco.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,rounds 4 and 5 about 20 and 40 at 8 threads,"trial, not kept: clock rounds routed with clocks on met3 and met4 only; a merged clock net detoured from 1,079 to 2,580 um through the strip under RES0 and clk_core reached 4.428 ns"
+22t2,22_clock_tree_eco.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,rounds about 15 and 12 at 8 threads,"trial, not kept: a second tree round (a third root inverter on the clk_core port net, every register 0.2 ns later) and a second balance round (212 delay cells out, 914 registers after 3.5 ns against 82)"
+22n,22_clock_tree_eco.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.09,0,,"gpl 41, dpl, cts and repair 4, grt and second repair 8 at 7 threads; detailed route stopped after 82 in pass 3","narrowed revision on commit b68b3c8: routability-driven placement at density 0.575, clocks on met2 to met4 at global route; no overflow, 6,154,634 um; -2.54 ns before repair; detailed route passes 0 to 2 left 111,200, 78,501 and 73,325 markers; stopped; slack is the global-route estimate after the second repair"
