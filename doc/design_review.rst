@@ -175,5 +175,5 @@ requirement was eased.
    * - L16
      - With both corners in one session, the flow's check read no SRAM output over its capacitance limit, and OpenSTA's list of violators leaves such a pin out even at one corner, though its worst slack counts it: sign-off found CORR1's ``dout1[22]`` at 28.43 fF against 27.56 after ECO round 8.
      - medium
-     - The check runs one corner a session and adds the worst capacitance pin to its report when the list is empty and the slack is negative, so that the ECO's macro output buffer sees it.
+     - From ECO round 8 on and on the final database the check runs one corner a session and tests every SRAM output against its view's limit, so that the ECO's macro output buffers see them: three CORR1 outputs (28.11 to 28.43 fF) were buffered in round 9.
      - run 22
