@@ -155,6 +155,29 @@ ns while taking their slew from 0.198 to under 0.14 ns at tt. 207 of the
 10,914 clock pins come after 3.5 ns. The earliest registers (2.913 ns) are
 on the factor clock's branch that round 4's twin left with three loads.
 
+Arrivals at ss, from a probe of round 7's extracted parasitics (``make
+measure`` on the final database reads the same least and most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, pins
+     - Least
+     - Mean
+     - Most
+   * - clk_core, 10,902 flops
+     - 2.913 ns
+     - 3.220 ns
+     - 3.740 ns
+   * - clk_core, 12 SRAM clock pins
+     - 3.062 ns
+     - 3.304 ns
+     - 4.008 ns
+   * - clk_cfg, 43 flops
+     - 2.967 ns
+     - 3.043 ns
+     - 3.110 ns
+
 Final database
 --------------
 
