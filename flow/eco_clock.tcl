@@ -7,7 +7,8 @@
 #    moved beside its driver;
 #  - a tree cell whose routed load gave it an output slew over 0.40 ns (a gated level-1 inverter
 #    at 0.65 ns, whose leaves then broke the 150 ps clock slew limit at the typical corner, and
-#    the root at 0.56 ns) gets a twin beside it, which drives the farther half of its loads.
+#    the root at 0.56 ns) gets a twin beside it, which drives one of two groups of its loads
+#    split by position.
 # A balance round (ECO_CLOCK=balance) then moves registers into the window on the new tree:
 #  - a balancing delay cell on a late branch is taken out where the branch's earliest register
 #    stays in the window (one of 0.877 ns sat behind a 0.51 ns slew);

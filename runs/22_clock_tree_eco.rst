@@ -44,7 +44,8 @@ subtrees, the first two edit only subtrees whose latest register comes after
 
 - A tree round moves a cell beside its driver when the path through it is
   over 300 um longer than the direct one, and gives a cell whose output slew
-  is over 0.40 ns a twin beside it for the farther half of its loads.
+  is over 0.40 ns a twin beside it for one of two groups of its loads, split
+  by position.
 - A balance round drives a late leaf from a nearer level-1 inverter of its
   clock, takes out delay cells on late branches where the earliest register
   below stays after 2.90 ns, and puts delay cells at the input of early
