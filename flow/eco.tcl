@@ -22,8 +22,10 @@ set flow $::env(PROJECT_ROOT)/flow
 # margin its round 2 changed 205 cells and 1,257 nets, and its route had not finished after
 # 180 minutes. The slew misses that a round leaves sit on a few long nets (three after run
 # 18's round 1), which the halfway buffers mend, so repair_design keeps no margin.
-# Rounds 4 to 7 edit the clock tree (flow/eco_clock.tcl), and rounds 8 to 10 mend the timing
-# that the new tree leaves. Run 20's round 3 left clk_core at 3.067 to 4.099 ns, clk_cfg at
+# Rounds 4 to 7 edit the clock tree (flow/eco_clock.tcl), and rounds 8 and 9 mend the timing
+# that the new tree leaves. Round 10 speeds up the clock branches that are still late (in run 22
+# rounds 4 to 9 left 207 clk_core pins after 3.5 ns, and a sizing round 10 changed nothing), and
+# rounds 11 and 12 mend the timing after it. Run 20's round 3 left clk_core at 3.067 to 4.099 ns, clk_cfg at
 # 2.607 to 3.708 ns and 14 clock pins over the slew limit at the typical corner. The clock
 # rounds aim at a latest register by 3.40 ns and a window of 0.50 ns, 0.1 ns inside both
 # targets, since the routes of the edited nets are not known when the edits are chosen.
@@ -47,7 +49,9 @@ set rounds {
   {8_eco_7 0.15 0 0.02 {} 0 repeat met2-met4 joint}
   {8_eco_8 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
   {8_eco_9 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
-  {8_eco_10 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
+  {8_eco_10 0.15 0 0.02 {} 0 late met2-met4 corners}
+  {8_eco_11 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
+  {8_eco_12 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
 }
 set clock_latest 3.40
 set clock_window 0.50

@@ -153,6 +153,31 @@ proc mark_net {net} {
   if {[$net getWire] ne "NULL"} { dict set clock_nets [$net getName] $net }
 }
 
+# a copy of a tree cell beside it, on the same input, which takes the given loads
+proc make_twin {inst input output suffix loads} {
+  global clock_block
+  set name [$inst getName]_$suffix
+  for {set copy 2} {[$clock_block findInst $name] ne "NULL"} {incr copy} {
+    set name [$inst getName]_$suffix$copy
+  }
+  set twin [odb::dbInst_create $clock_block [$inst getMaster] $name]
+  $twin setOrient [$inst getOrient]
+  $twin setLocation {*}[$inst getLocation]
+  $twin setPlacementStatus PLACED
+  set net [odb::dbNet_create $clock_block ${name}_clk]
+  $net setSigType CLOCK
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$output getMTerm] getName]] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  mark_edited $twin
+  mark_net [$input getNet]
+  mark_net [$output getNet]
+  return $name
+}
+
 # the tree cells, with their nets and timing, before any edit
 set tree {}
 foreach inst [$clock_block getInsts] {
@@ -207,25 +232,7 @@ foreach entry $rules {
   if {[llength $loads] < 2} continue
   lassign [split_loads $loads] near far
   if {![llength $near] || ![llength $far]} continue
-  set name [$inst getName]_twin
-  for {set copy 2} {[$clock_block findInst $name] ne "NULL"} {incr copy} {
-    set name [$inst getName]_twin$copy
-  }
-  set twin [odb::dbInst_create $clock_block [$inst getMaster] $name]
-  $twin setOrient [$inst getOrient]
-  $twin setLocation {*}[$inst getLocation]
-  $twin setPlacementStatus PLACED
-  set net [odb::dbNet_create $clock_block ${name}_clk]
-  $net setSigType CLOCK
-  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$twin findITerm [[$output getMTerm] getName]] connect $net
-  foreach load $far {
-    $load disconnect
-    $load connect $net
-  }
-  mark_edited $twin
-  mark_net [$input getNet]
-  mark_net [$output getNet]
+  set name [make_twin $inst $input $output twin $far]
   incr twins
   utl::report [format "eco_clock: %s (%.3f ns slew) gets %s for %d of its %d loads, registers %.3f to %.3f ns" \
     [$inst getName] $slew $name [llength $far] [llength $loads] $earliest $latest]
@@ -433,5 +440,224 @@ if {$::env(ECO_CLOCK) eq "repeat"} {
       [llength $inputs] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
+# A late round (ECO_CLOCK=late) mends the branches that the rounds before leave late. After
+# run 22's round 9, 207 clk_core pins came after 3.5 ns, up to 4.008 ns, on three causes:
+#  - CORR3's clk0 is clocked alone by a leaf inverter at the top of the gap between RES1 and
+#    CORR3, whose wire from its level-1 inverter is routed round the gap's full mouth (1,667 to
+#    1,993 um for 490 um apart). A repeater did not help there: round 7's, placed beside the
+#    leaf, made the pin 0.17 ns later (3.841 to 4.008 ns), and run 23's first trial of this
+#    round, which moved it halfway and gave it a twin of the level-1 inverter, made it 4.073 ns,
+#    the twin's input slowing the level-2 buffer's 47 other registers by 0.04 ns. Such a leaf, which clocks one macro pin alone and
+#    is late, is fed from above instead: from the lowest ancestor whose output comes at least
+#    feed_delay before clock_latest, through one new cell of the chain's polarity beside that
+#    ancestor, and a cell that then drives nothing is taken out. feed_delay bounds the new cell,
+#    its long wire and the leaf. In run 23's second trial a clkinv_16 fed CORR3's clk0 from
+#    level3_1772's output, 0.50 ns after it; the pin came at 2.854 ns, before the window, and
+#    the clkinv_16's input raised level3_1772's slew from 0.177 to 0.235 ns, which put 24 pins
+#    of its other branches after 3.5 ns. The new cell is therefore a size 8, with half the input
+#    load and a slower edge into the long wire. A clock gate above the leaf ends the search,
+#    since its registers take their enable from it.
+#  - a tree cell with a slow output fed its latest branches along with the rest: the position
+#    split of round 4 left the factor clock's twin clkbuf_16 with eight loads and 0.515 ns of
+#    output slew, and its three latest branches at 3.64 to 3.74 ns. Such a cell, where the
+#    clock port does not drive it and this round has not already changed its loads, gets a
+#    twin beside it for its late loads within clock_detour of it (those whose registers come
+#    after clock_latest, or the later half of them where all its loads are late). In run 23's
+#    first trial this took the factor clock's three late branches to 3.343 to 3.471 ns;
+#  - round 7 placed its repeaters among their leaves, at the far end of wires of 820 to 880 um
+#    whose slow edge (0.49 to 0.56 ns) gave each repeater 0.47 to 0.52 ns of delay. The
+#    repeater of a late branch that stands more than clock_detour from its driver moves halfway
+#    between the driver and the centre of its loads, so that each half of the wire is about
+#    half as long.
+# The antenna diodes of a clock net that the round routes again move beside the net's driver:
+# they stand where the old wire ran, and a diode left at CORR3's clk0 kept the level-1
+# inverter's wire at 1,922 um after its far load had gone. The antenna step after the route adds
+# the diodes that the new wires need. A diode is never taken out: repair_antennas names a new
+# diode ANTENNA_ and the count of diodes plus one, so that with one taken out the name is
+# taken, and it stopped with signal 11 (dbInst::getBBox in setDiodeLoc) on the first diode.
+# A third inverter on the clk_core port net made every register 0.2 ns later (run 22), so cells
+# that the port drives get no twin here.
+set feed_delay 1.0
+proc load_latest {load} {
+  global register_arrival
+  if {[dict exists $register_arrival $load]} { return [dict get $register_arrival $load] }
+  set inst [$load getInst]
+  if {[tree_cell $inst] || [clock_gate $inst]} {
+    set output [signal_pin $inst output]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      set below [arrivals_below [$output getNet]]
+      if {[llength $below]} { return [tcl::mathfunc::max {*}$below] }
+    }
+  }
+  return ""
+}
+proc inverting {inst} {
+  return [string match sky130_fd_sc_hd__clkinv_* [[$inst getMaster] getName]]
+}
+# the tree cells above a pin, nearest first, up to the clock port or a clock gate
+proc cells_above {iterm} {
+  set cells {}
+  while {1} {
+    lassign [driver_point [$iterm getNet]] - driver
+    if {$driver eq "" || ![tree_cell $driver]} break
+    lappend cells $driver
+    set iterm [signal_pin $driver input]
+    if {$iterm eq ""} break
+  }
+  return $cells
+}
+# a tree cell's output arrival for the clock's rising edge, late
+proc rising_arrival {inst} {
+  set inversions 0
+  foreach cell [concat [list $inst] [cells_above [signal_pin $inst input]]] {
+    if {[inverting $cell]} { incr inversions }
+  }
+  set pin [sta_pin [signal_pin $inst output]]
+  return [get_property $pin [expr {$inversions % 2 ? "arrival_max_fall" : "arrival_max_rise"}]]
+}
+proc drives_nothing {net} {
+  foreach iterm [net_loads $net] {
+    if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+set late_twins 0
+set halfway 0
+set fed 0
+set diodes 0
+if {$::env(ECO_CLOCK) eq "late"} {
+  set destroyed [dict create]
+  foreach entry $tree {
+    lassign $entry inst input output earliest latest
+    if {$latest <= $clock_latest || ![regexp {^clk_[a-z]+_(level0|gated0)_} [$inst getName]]} continue
+    set loads [net_loads [$output getNet]]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    set above [cells_above $input]
+    set below_ancestor 0
+    set chosen ""
+    foreach cell $above {
+      if {[llength [[[signal_pin $cell input] getNet] getBTerms]] > 0} break
+      set arrival [rising_arrival $cell]
+      if {$arrival + $feed_delay <= $clock_latest} {
+        set chosen $cell
+        break
+      }
+      if {[inverting $cell]} { incr below_ancestor }
+    }
+    if {$chosen eq ""} continue
+    set master [[ord::get_db] findMaster [expr {$below_ancestor % 2 ? "sky130_fd_sc_hd__clkinv_8" : "sky130_fd_sc_hd__clkbuf_8"}]]
+    set name [$inst getName]_feed
+    set cell [odb::dbInst_create $clock_block $master $name]
+    $cell setLocation {*}[$chosen getLocation]
+    $cell setPlacementStatus PLACED
+    set source_net [[signal_pin $chosen output] getNet]
+    [$cell findITerm A] connect $source_net
+    set net [odb::dbNet_create $clock_block ${name}_clk]
+    $net setSigType CLOCK
+    [$cell findITerm [expr {[inverting $cell] ? "Y" : "X"}]] connect $net
+    set old_net [$input getNet]
+    lassign [driver_point $old_net] - old_driver
+    $input disconnect
+    $input connect $net
+    mark_edited $cell
+    mark_net $source_net
+    mark_net $old_net
+    # drivers that now feed nothing, up the old chain
+    while {$old_driver ne "" && [tree_cell $old_driver] && [drives_nothing $old_net]} {
+      set old_input [signal_pin $old_driver input]
+      set next_net [$old_input getNet]
+      lassign [driver_point $next_net] - next_driver
+      foreach iterm [net_loads $old_net] {
+        $iterm disconnect
+        $iterm connect $next_net
+      }
+      dict unset clock_nets [$old_net getName]
+      if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
+      utl::report "eco_clock: [$old_driver getName] drives nothing now and is taken out"
+      dict set destroyed $old_driver 1
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+      mark_net $next_net
+      set old_net $next_net
+      set old_driver $next_driver
+    }
+    incr fed
+    utl::report [format "eco_clock: %s (registers at %.3f ns) is fed by %s (%s) from %s, whose output comes at %.3f ns" \
+      [$inst getName] $latest $name [$master getName] [$chosen getName] [rising_arrival $chosen]]
+  }
+  foreach entry $tree {
+    lassign $entry inst input output earliest latest slew
+    if {[dict exists $destroyed $inst]} continue
+    if {$latest <= $clock_latest || $slew <= $clock_slew_limit} continue
+    if {[llength [[$input getNet] getBTerms]] > 0 || [dict exists $clock_nets [[$output getNet] getName]]} continue
+    set here [pin_point $output]
+    set ranked {}
+    set count 0
+    foreach load [net_loads [$output getNet]] {
+      set load_late [load_latest $load]
+      if {$load_late eq ""} continue
+      incr count
+      if {[distance $here [pin_point $load]] <= $clock_detour} { lappend ranked [list $load $load_late] }
+    }
+    if {$count < 2} continue
+    set ranked [lsort -real -decreasing -index 1 $ranked]
+    set late {}
+    foreach item $ranked {
+      if {[lindex $item 1] > $clock_latest} { lappend late [lindex $item 0] }
+    }
+    if {[llength $late] == $count} {
+      set late [lrange $late 0 [expr {$count / 2 - 1}]]
+    }
+    if {![llength $late]} continue
+    set name [make_twin $inst $input $output late $late]
+    incr late_twins
+    utl::report [format "eco_clock: %s (%.3f ns slew) gets %s for its %d late loads of %d, registers %.3f to %.3f ns" \
+      [$inst getName] $slew $name [llength $late] $count $earliest $latest]
+  }
+  foreach entry $tree {
+    lassign $entry inst input output earliest latest
+    if {[dict exists $destroyed $inst]} continue
+    if {$latest <= $clock_latest || ![string match *_repeater [$inst getName]]} continue
+    lassign [driver_point [$input getNet]] source driver
+    if {$driver eq ""} continue
+    set here [pin_point $input]
+    if {[distance $source $here] <= $clock_detour} continue
+    set loads [net_loads [$output getNet]]
+    if {![llength $loads]} continue
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [pin_point $load] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    lassign [point_outside_macros [expr {([lindex $source 0] + $cx) / 2}] [expr {([lindex $source 1] + $cy) / 2}] \
+      [ord::microns_to_dbu 2.0]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    mark_edited $inst
+    mark_net [$input getNet]
+    mark_net [$output getNet]
+    incr halfway
+    utl::report [format "eco_clock: %s moves halfway to %.1f %.1f um, %.0f um from its driver %s,\
+      registers %.3f to %.3f ns" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [ord::dbu_to_microns [distance $source $here]] [$driver getName] $earliest $latest]
+  }
+  dict for {name net} $clock_nets {
+    lassign [driver_point $net] - driver
+    if {$driver eq ""} continue
+    foreach iterm [net_loads $net] {
+      set diode [$iterm getInst]
+      if {![string match *diode* [[$diode getMaster] getName]]} continue
+      $diode setLocation {*}[$driver getLocation]
+      $diode setPlacementStatus PLACED
+      mark_edited $diode
+      incr diodes
+    }
+  }
+}
 utl::report "eco_clock: $moved cells moved, $twins twins, $removed delay cells taken out, $redriven leaves driven anew,\
-  $inserted delay cells added, $repeaters repeaters"
+  $inserted delay cells added, $repeaters repeaters, $fed leaves fed from above, $late_twins twins for late loads,\
+  $halfway repeaters moved halfway, $diodes diodes moved beside their drivers"

@@ -1,0 +1,118 @@
+Run 23: a clock round for the late branches
+===========================================
+
+Run 23 takes run 22's round 9 (``build/flow/8_eco_9.odb``) through a new
+round 10 of the ECO stage (``flow/eco.tcl``, ``ECO_FIRST_ROUND=10``), which
+speeds up the clk_core branches that were still late, and then through the
+final stage, the own checks, the views and the whole sign-off run. Rounds 1
+to 9 are run 22's, unchanged in content. The stage ran at eight threads,
+beside the narrowed revision's detailed route at seven.
+
+Cause
+-----
+
+After round 9, ``make measure`` read clk_core at 2.913 to 4.008 ns (skew
+1.095 ns), with 207 of its 10,914 clock pins after 3.5 ns. A probe of every
+tree net at ss on round 9's extracted parasitics (driver, load, output slew,
+registers below) and the expanded clock paths of the latest pins found three
+causes:
+
+- Round 4's twin of the factor clock's level-2 buffer,
+  ``clk_core_gated2_151_twin`` (clkbuf_16), took one of two groups of loads
+  split by position. All eight of its level-1 inverters stand beside it, so
+  the split was blind to lateness: it drove 0.337 pF at 0.515 ns of slew
+  (0.558 ns of delay), and behind it the three branches that run 850 um east
+  to the factor MAC's registers came at 3.64 to 3.74 ns (202 pins).
+- Round 7's repeaters stand among their leaves, at the far end of 490 to
+  880 um wires. The far end's slow edge (0.49 to 0.56 ns) gave each repeater
+  0.47 to 0.52 ns of delay, more than the wire itself (0.16 ns).
+- CORR3's ``clk0`` is clocked alone by a leaf inverter at the top of the gap
+  between RES1 and CORR3. The gap's mouth is full on met2 to met4, so the
+  wire from its level-1 inverter, 490 um away, is routed round through the
+  gap between RES0 and RES1 and along the top edge: 1,993 um, with 0.42 pF on
+  the level-1 inverter. Round 7's repeater beside the leaf made the pin 0.17
+  ns later (3.841 to 4.008 ns), since the repeater's input took the whole
+  wire's slow edge.
+
+Fix
+---
+
+A late round (``ECO_CLOCK=late`` in ``flow/eco_clock.tcl``) is round 10, and
+rounds 11 and 12 size as rounds 8 and 9 do:
+
+- A late leaf that clocks one macro pin alone is fed from above: from the
+  lowest ancestor whose output comes at least 1.0 ns before 3.40 ns, through
+  one new cell of the chain's polarity beside it, and a cell that then drives
+  nothing is taken out. CORR3's ``clk0`` is fed from ``clk_core_level3_1772``
+  through a clkinv_8, and the repeater goes.
+- A tree cell with an output slew over 0.40 ns and late registers, which the
+  clock port does not drive, gets a twin beside it for its late loads within
+  300 um. ``clk_core_gated2_151_twin`` gets one for its three late branches.
+- The repeater of a late branch more than 300 um from its driver moves
+  halfway between the driver and the centre of its loads (three of the
+  factor clock's).
+- Antenna diodes on the clock nets that the round routes again move beside
+  the net's driver. The diode that stood at CORR3's ``clk0`` had kept the
+  level-1 inverter's wire at 1,922 um after its far load had gone.
+
+Trials that were not kept
+-------------------------
+
+The first trial gave ``clk_core_level1_1724`` a twin for its latest load (the
+repeater before CORR3's ``clk0``) and moved that repeater halfway. The twin's
+wire went the same way round (1,667 um for 245 um apart, far-end slew 0.569
+ns), the pin came at 4.073 ns, and the twin's input slowed
+``clk_core_level2_1748``'s other 47 registers by 0.04 ns. The factor clock's
+branches came at 3.343 to 3.471 ns, as in the round kept. The twin rule now
+leaves loads farther than 300 um to other rules, and a cell whose loads the
+round has already changed.
+
+The second trial fed CORR3's ``clk0`` through a clkinv_16 and took the old
+diodes out. Its route stopped with signal 11 in ``repair_antennas``
+(``dbInst::getBBox`` in ``setDiodeLoc``): the tool names a new diode
+ANTENNA_ and the count of diodes plus one, so that with ANTENNA_3240 taken out
+the next name, ANTENNA_6160, was already used. The diodes now move instead.
+With that, the pin came at 2.854 ns, 0.50 ns after ``clk_core_level3_1772``'s
+output, and the clkinv_16's input raised that buffer's slew from 0.177 to
+0.235 ns, which put 24 pins of its other branches at 3.50 to 3.54 ns (skew
+0.687 ns). The feed cell is now a size 8: half the input load, and a slower
+edge into the long wire.
+
+Round 10
+--------
+
+Edits: 1 leaf fed from above (1 clkinv_8 in, 1 repeater out), 1 twin for
+late loads, 3 repeaters moved halfway, 1 diode moved; 6 cells and 39 nets
+routed again. The route ended with no router violation; its antenna step found 2 nets,
+which 3 diodes and one more route mended. On the flow's check by corner
+at sign-off's RC no setup or hold endpoint missed and no pin was over a slew
+or capacitance limit, so rounds 11 and 12 had nothing to mend. Wall time 17
+minutes at eight threads.
+
+Arrivals at ss, from a probe of round 10's extracted parasitics, the pins
+that ``make measure`` reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, pins
+     - Least
+     - Mean
+     - Most
+   * - clk_core, 10,902 flops
+     - 2.913 ns
+     - 3.209 ns
+     - 3.493 ns
+   * - clk_core, 12 SRAM clock pins
+     - 3.061 ns
+     - 3.217 ns
+     - 3.337 ns
+   * - clk_cfg, 43 flops
+     - 2.967 ns
+     - 3.043 ns
+     - 3.110 ns
+
+clk_core is within both targets, by 7 ps on insertion (3.493 ns against 3.5)
+and 20 ps on skew (0.580 ns against 0.6): 78 pins lie within 50 ps of the
+limit, on ``clk_core_level1_1722``'s branch and the factor clock's twin
+branches. CORR3's ``clk0`` comes at 3.296 ns.
