@@ -116,3 +116,76 @@ clk_core is within both targets, by 7 ps on insertion (3.493 ns against 3.5)
 and 20 ps on skew (0.580 ns against 0.6): 78 pins lie within 50 ps of the
 limit, on ``clk_core_level1_1722``'s branch and the factor clock's twin
 branches. CORR3's ``clk0`` comes at 3.296 ns.
+
+Final database
+--------------
+
+The final stage, GDS and the timing check took 3 minutes at eight threads,
+and ``make checks``, ``make views compare-views`` and a sign-off run of
+slack, clocks and electrical alone took 6 more, side by side. On the flow's
+check by corner at sign-off's RC: no setup endpoint misses at either corner,
+worst hold slack +0.03 ns at ff, no slew or capacitance miss. ``make
+checks``: the floorplan check, ``xprop`` and ``scan-sim`` (8 of 8 chains)
+pass, and ``make measure`` passes every target: utilization 43.92%, aspect
+1.500:1, clk_core 2.913 to 3.493 ns (skew 0.580 ns) and clk_cfg 2.967 to
+3.110 ns (skew 0.143 ns), on the routed wires extracted at the slow corner's
+maximum RC. ``signoff/pending`` is empty and has been removed.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/gsic.toml --record -j 8``,
+signoff 1.6d, commit b94ff7d, ``runs/signoff.csv``) took 24 minutes beside
+the narrowed revision's detailed route and gave **SIGNOFF PASS: 29 checks
+passed**, with frozen, rebuilt, levels, faults and record not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 22 (round 9)
+     - Run 23 (round 10)
+   * - setup slack at ss, func
+     - +0.227 ns
+     - +0.181 ns
+   * - hold slack at ff, func
+     - +0.030 ns
+     - +0.047 ns
+   * - hold slack at tt, func
+     - +0.085 ns
+     - +0.085 ns
+   * - clock slew at tt (sign-off's figure)
+     - within 150 ps
+     - 133.4 ps
+   * - slew and capacitance misses
+     - 0 and 0
+     - 0 and 0
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - static IR drop (estimate)
+     - 0.047%, 0.84 mV
+     - 0.047%, 0.84 mV
+
+Worst paths at sign-off: setup at ss from
+``u_solver.u_factor_mac.total[14]`` to ``u_solver.u_recip.seed_neg1[0]``
+(+0.181 ns, the factor MAC into the reciprocal's seed, as in runs 13 to 22),
+hold at ff from ``cfg_awaddr[5]`` to ``u_regs.turnaround_clear`` (+0.047 ns),
+and hold at tt from ``rst_cfg_n`` to ``u_cfg_reset.stage[0]`` (+0.085 ns).
+Figures on paths through the SRAMs and the power and IR figures are
+estimates, since the SRAMs have a typical view only.
+
+This is the base's configuration alone, on a database whose ECO rounds ran
+with restarts at round boundaries (rounds 1 to 3 run 20's, 4 to 9 run 22's),
+not one ``make signoff`` from an empty build folder, and the narrowed revision
+has no routed database yet, so the block is not signed off.
+
+Views
+-----
+
+``make views compare-views`` on the final database (two threads): all 156
+comparisons lie within 0.4 ps of the block's flat timing. The views' clock
+insertion (``min_clock_tree_path`` and ``max_clock_tree_path``, without the
+port's driving cell): clk_core 2.337 to 2.887 ns at ss, 1.316 to 1.677 ns at
+tt and 0.881 to 1.138 ns at ff; clk_cfg 2.777 to 2.913, 1.526 to 1.603 and
+1.011 to 1.073 ns.

@@ -42,3 +42,6 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 22t1,22_clock_tree_eco.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,rounds 4 and 5 about 20 and 40 at 8 threads,"trial, not kept: clock rounds routed with clocks on met3 and met4 only; a merged clock net detoured from 1,079 to 2,580 um through the strip under RES0 and clk_core reached 4.428 ns"
 22t2,22_clock_tree_eco.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,rounds about 15 and 12 at 8 threads,"trial, not kept: a second tree round (a third root inverter on the clk_core port net, every register 0.2 ns later) and a second balance round (212 delay cells out, 914 registers after 3.5 ns against 82)"
 22n,22_clock_tree_eco.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.09,0,,"gpl 41, dpl, cts and repair 4, grt and second repair 8 at 7 threads; detailed route stopped after 82 in pass 3","narrowed revision on commit b68b3c8: routability-driven placement at density 0.575, clocks on met2 to met4 at global route; no overflow, 6,154,634 um; -2.54 ns before repair; detailed route passes 0 to 2 left 111,200, 78,501 and 73,325 markers; stopped; slack is the global-route estimate after the second repair"
+23,23_late_clock_branches.rst,flat,GDS,128430,0.834,2264.12 x 1509.60,43.92,0.181,0.00,0.047,0,0,"ECO round 10 17 at 8 threads (rounds 11 and 12 had nothing to mend) after run 22's rounds 1 to 9; final, GDS and check 3; checks, views and pre-check 6; sign-off 24 at -j 8 beside the narrowed route","run 22's round 9 through ECO_FIRST_ROUND=10 on commit b94ff7d: a lone macro clock leaf fed from above, 1 twin for late loads, 3 repeaters halfway, 1 diode moved; make measure: clk_core 2.913 to 3.493 ns (skew 0.580), clk_cfg 2.967 to 3.110 ns, all targets met; sign-off on commit b94ff7d: SIGNOFF PASS, 29 passed; WNS and hold are sign-off's"
+23t1,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,round 10 about 24 at 8 threads,"trial, not kept: a twin of clk_core_level1_1724 for CORR3's clk0 and its repeater halfway; the twin's wire went round the gap (1,667 um), clk0 at 4.073 ns, 32 pins after 3.5 ns"
+23t2,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,"round 10 about 8, then 18, at 8 threads","trial, not kept: clk0 fed through a clkinv_16 and old diodes taken out; repair_antennas stopped with signal 11 (a new diode's name already used); rerun with diodes moved: clk0 at 2.854 ns, 24 pins at 3.50 to 3.54 ns, skew 0.687"
