@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L17 from the layout runs. No
+first RTL was being written, and rows L1 to L18 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -181,4 +181,9 @@ requirement was eased.
      - After the clock rounds, 207 clk_core pins came after 3.5 ns (up to 4.008 ns): a twin split by position left the factor clock's three far branches on a clkbuf_16 at 0.515 ns of slew, repeaters at the far end of 490 to 880 um wires took their slow edge, and CORR3's lone clock pin at the top of a full gap was reached by a 1,993 um detour behind a repeater.
      - high
      - ECO round 10 feeds a late leaf that clocks one macro pin from the lowest ancestor with 1.0 ns to spare, gives a slow tree cell a twin for its near late loads, moves far repeaters halfway, and moves the diodes of rerouted clock nets beside their drivers: clk_core 2.913 to 3.493 ns, skew 0.580 ns.
+     - run 23
+   * - L18
+     - Synthesis does not repeat: two runs of ``make synth`` in one folder number the buffers that Yosys's ``insbuf`` adds for pass-through wires in another order. The cells and their connections are the same (89,823 cells compared as a multiset), but placement reads them in order, so a build from an empty folder gives another layout of the same circuit.
+     - medium
+     - Open. Address randomisation off (``setarch -R``) did not change it.
      - run 23

@@ -189,3 +189,29 @@ insertion (``min_clock_tree_path`` and ``max_clock_tree_path``, without the
 port's driving cell): clk_core 2.337 to 2.887 ns at ss, 1.316 to 1.677 ns at
 tt and 0.881 to 1.138 ns at ff; clk_cfg 2.777 to 2.913, 1.526 to 1.603 and
 1.011 to 1.073 ns.
+
+Repeatability (run 23v)
+-----------------------
+
+Rounds 8 to 12 ran a second time from round 7's database and reports, copied
+into a folder of their own (``ECO_FIRST_ROUND=8``, eight threads, 38 minutes,
+beside the narrowed route). Rounds 8 and 9 were made in run 22 with the check
+by corner introduced between them, so they had not been seen to repeat. The
+second 8_eco_10 has the same instances, masters, locations, orientations,
+connections and wire lengths as the first (a listing of all 226,769 of them
+compared equal), the same extracted SPEF but for its date line, and the same
+violator counts at both corners.
+
+A local run of ``.ci/run`` on a clean clone of commit b94ff7d, with an empty
+HOME, passed in 35 minutes (2,103 s); global placement took 32 of them.
+
+Synthesis does not repeat. Two runs of ``make synth`` in one folder of that
+clone, and a third in another, gave netlists that differ from line 513,018
+of 1_synth.v on: the buffers that Yosys's ``insbuf`` adds for pass-through
+wires are numbered in another order. Compared as a multiset of cells with
+their pin connections, instance names aside, the netlists are the same
+(89,823 cells each). Running Yosys with address randomisation off
+(``setarch -R``) did not change this. Placement reads the cells in their
+order, so a ``make signoff`` from an empty folder builds the same circuit but
+another layout than run 20's; runs 20 to 23 rest on run 20's netlist. This is
+open.

@@ -45,3 +45,4 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 23,23_late_clock_branches.rst,flat,GDS,128430,0.834,2264.12 x 1509.60,43.92,0.181,0.00,0.047,0,0,"ECO round 10 17 at 8 threads (rounds 11 and 12 had nothing to mend) after run 22's rounds 1 to 9; final, GDS and check 3; checks, views and pre-check 6; sign-off 24 at -j 8 beside the narrowed route","run 22's round 9 through ECO_FIRST_ROUND=10 on commit b94ff7d: a lone macro clock leaf fed from above, 1 twin for late loads, 3 repeaters halfway, 1 diode moved; make measure: clk_core 2.913 to 3.493 ns (skew 0.580), clk_cfg 2.967 to 3.110 ns, all targets met; sign-off on commit b94ff7d: SIGNOFF PASS, 29 passed; WNS and hold are sign-off's"
 23t1,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,round 10 about 24 at 8 threads,"trial, not kept: a twin of clk_core_level1_1724 for CORR3's clk0 and its repeater halfway; the twin's wire went round the gap (1,667 um), clk0 at 4.073 ns, 32 pins after 3.5 ns"
 23t2,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,"round 10 about 8, then 18, at 8 threads","trial, not kept: clk0 fed through a clkinv_16 and old diodes taken out; repair_antennas stopped with signal 11 (a new diode's name already used); rerun with diodes moved: clk0 at 2.854 ns, 24 pins at 3.50 to 3.54 ns, skew 0.687"
+23v,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,ECO rounds 8 to 12 38 at 8 threads beside the narrowed route,"repeat of rounds 8 to 12 from round 7's database on commit b94ff7d in a folder of its own: 8_eco_10 equal to run 23's in every instance, connection and wire length, SPEF equal but its date, same violator counts"
