@@ -88,12 +88,14 @@ $(BUILD)/4_stitch.odb: $(BUILD)/4_gpl.odb $(BASE_BUILD)/reports/scan_chains.txt
 stitch: $(BUILD)/4_stitch.odb
 else
 # synthesis
+# Yosys numbers the buffers of pass-through wires in an order that changes from run to run, and
+# scripts/canonical_netlist.py numbers them by their output nets (review row L18).
 $(eval $(call stamp,1_synth.v,$(RTL_FILES) $(FUNC_SDC) flow/config.mk flow/sram_views.sh \
-  flow/constant_flops.tcl flow/constant_flops_map.v))
+  flow/constant_flops.tcl flow/constant_flops_map.v scripts/canonical_netlist.py))
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.v.inputs $(BUILD)/sram/.done
 	rm -rf $(BUILD)/orfs
 	$(ORFS) do-yosys-canonicalize do-yosys > $(BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(BUILD)/logs/1_synth.log; exit 1)
-	cp $(BUILD)/orfs/results/sky130hd/gsic/base/1_2_yosys.v $@
+	$(PYTHON) scripts/canonical_netlist.py $(BUILD)/orfs/results/sky130hd/gsic/base/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/sky130hd/gsic/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 synth: $(BUILD)/1_synth.v
 
