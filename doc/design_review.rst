@@ -185,5 +185,5 @@ requirement was eased.
    * - L18
      - Synthesis does not repeat: two runs of ``make synth`` in one folder number the buffers that Yosys's ``insbuf`` adds for pass-through wires in another order. The cells and their connections are the same (89,823 cells compared as a multiset), but placement reads them in order, so a build from an empty folder gives another layout of the same circuit.
      - medium
-     - Open. Address randomisation off (``setarch -R``) did not change it.
+     - ``scripts/canonical_netlist.py`` numbers those buffers by their output nets after synthesis; three runs in two folders then gave identical netlists. Address randomisation off (``setarch -R``) had not changed it. Runs 20 to 23 were built before the fix.
      - run 23

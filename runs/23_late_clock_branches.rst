@@ -213,5 +213,11 @@ their pin connections, instance names aside, the netlists are the same
 (89,823 cells each). Running Yosys with address randomisation off
 (``setarch -R``) did not change this. Placement reads the cells in their
 order, so a ``make signoff`` from an empty folder builds the same circuit but
-another layout than run 20's; runs 20 to 23 rest on run 20's netlist. This is
-open.
+another layout than run 20's; runs 20 to 23 rest on run 20's netlist.
+Commit 81b5290 adds ``scripts/canonical_netlist.py`` after synthesis, which
+numbers those buffers by the names of their output nets and leaves the rest
+as it is. Applied to the three netlists above it gave three identical files,
+and in a clean clone of that commit a second ``make synth`` in another build
+folder gave the same 1_synth.v, byte for byte, as the continuous
+integration's run before it. On a netlist without a tie cell the script
+stops with its message. No layout has been built from the new netlist yet.
