@@ -221,3 +221,33 @@ and in a clean clone of that commit a second ``make synth`` in another build
 folder gave the same 1_synth.v, byte for byte, as the continuous
 integration's run before it. On a netlist without a tie cell the script
 stops with its message. No layout has been built from the new netlist yet.
+
+Narrowed revision (run 23n)
+---------------------------
+
+The narrowed revision's detailed route ran by make from run 22n's global
+route (flow of commit b68b3c8, unchanged up to the route since), at seven
+threads beside the base's runs. Its first route took 4 h 53 min to no
+router marker, against about two hours for the base: passes 0 to 2 left
+111,200, 78,501 and 73,325 markers as in run 22n (the route repeats), pass 3
+29,382, and passes 9 to 19 took 12 to 16 minutes each on 1,784 to 70
+markers, most of them nearly on one thread. Pass 39 reached none.
+
+The markers of the tail sat at CORR3's south-east corner: of the 125 listed
+after pass 16, 108 lay within x 2,140 to 2,240 um and y 940 to 1,000 um, on
+met1 and met2 (77 shorts, 47 spacing). In the narrowed floorplan CORR3's
+bottom edge is at y 984.79 um, and the east pins keep the base's positions,
+up to y 964.76 um (``cr_tuser[0]``), so the top of the east pin column lies 20
+um below the macro's corner, where the base has 104 um. The nets into those
+pins squeeze between the pin column, the macro's corner and the channel east
+of CORR3 (x 2,169 to 2,274 um). This was read from the router's marker
+report; no fix has been tried.
+
+The clean first route was written (``8_route_before_antennas.odb``, 4,720,892
+um of wire). Its antenna check then found 167 nets and 232 pins over the
+ratio; the repair added 449 diodes, and the second route began at 27,664
+markers and had come to 6,171 after four passes (25 minutes) when it was
+stopped to end the session's runs. The narrowed revision therefore has no
+routed database yet, and no ECO, views or sign-off. The next step is the
+antenna round from the saved first route; the base's first route had left
+its antenna step far less to do (its second route began at 11,750 markers).

@@ -46,3 +46,4 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 23t1,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,round 10 about 24 at 8 threads,"trial, not kept: a twin of clk_core_level1_1724 for CORR3's clk0 and its repeater halfway; the twin's wire went round the gap (1,667 um), clk0 at 4.073 ns, 32 pins after 3.5 ns"
 23t2,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,"round 10 about 8, then 18, at 8 threads","trial, not kept: clk0 fed through a clkinv_16 and old diodes taken out; repair_antennas stopped with signal 11 (a new diode's name already used); rerun with diodes moved: clk0 at 2.854 ns, 24 pins at 3.50 to 3.54 ns, skew 0.687"
 23v,23_late_clock_branches.rst,flat,ECO detailed route,,,2264.12 x 1509.60,,,,,,0,ECO rounds 8 to 12 38 at 8 threads beside the narrowed route,"repeat of rounds 8 to 12 from round 7's database on commit b94ff7d in a folder of its own: 8_eco_10 equal to run 23's in every instance, connection and wire length, SPEF equal but its date, same violator counts"
+23n,23_late_clock_branches.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,,,,0,,"first detailed route 293 at 7 threads (pass 39 clean); antenna round and second route stopped after 41","narrowed revision's detailed route by make from run 22n's global route: first route clean, 4,720,892 um; antenna check 167 nets, 449 diodes; second route 27,664 to 6,171 markers in four passes, stopped; tail markers at CORR3's south-east corner, 20 um above the east pin column"
