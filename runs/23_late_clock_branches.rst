@@ -247,7 +247,7 @@ The clean first route was written (``8_route_before_antennas.odb``, 4,720,892
 um of wire). Its antenna check then found 167 nets and 232 pins over the
 ratio; the repair added 449 diodes, and the second route began at 27,664
 markers and had come to 6,171 after four passes (25 minutes) when it was
-stopped to end the session's runs. The narrowed revision therefore has no
+stopped. The narrowed revision therefore has no
 routed database yet, and no ECO, views or sign-off. The next step is the
 antenna round from the saved first route; the base's first route had left
 its antenna step far less to do (its second route began at 11,750 markers).
