@@ -14,6 +14,12 @@
 proc route_with_antennas {drc_report antenna_report checkpoint} {
   detailed_route -output_drc $drc_report -drc_report_iter_step 4 -verbose 1
   write_db $checkpoint
+  antenna_round $drc_report $antenna_report
+}
+
+# The antenna round alone, on a database that the router has finished: route_with_antennas's
+# second half, which flow/drt.tcl also runs from the checkpoint when a stage is restarted there.
+proc antenna_round {drc_report antenna_report} {
   if {[check_antennas]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 20
     detailed_route -output_drc $drc_report -verbose 1
