@@ -43,6 +43,15 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# GPL_TIMING_DRIVEN=0 places by wire length alone, for continuous integration (flow/gpl.tcl).
+# The setting is an input of the placement stage, through the file gpl_mode.
+GPL_TIMING_DRIVEN ?= 1
+export GPL_TIMING_DRIVEN
+$(BUILD)/gpl_mode: FORCE
+	@mkdir -p $(BUILD)/logs
+	@echo "timing driven $(GPL_TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call stamp,sram,flow/sram_views.sh))
 $(BUILD)/sram/.done: $(BUILD)/sram.inputs
 	flow/sram_views.sh $(BUILD)/sram
@@ -76,7 +85,8 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.odb.inputs
 	$(call RUN_STAGE,pdn)
 pdn: $(BUILD)/3_pdn.odb
 
-$(eval $(call stamp,4_gpl.odb,$(BUILD)/3_pdn.odb $(FUNC_SDC) $(COMMON_TCL) flow/narrow/gpl.tcl flow/gpl.tcl))
+$(eval $(call stamp,4_gpl.odb,$(BUILD)/3_pdn.odb $(FUNC_SDC) $(COMMON_TCL) flow/narrow/gpl.tcl flow/gpl.tcl \
+  $(BUILD)/gpl_mode))
 $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.odb.inputs
 	$(call RUN_NARROW,gpl)
 gpl: $(BUILD)/4_gpl.odb
@@ -118,7 +128,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.odb.inputs
 pdn: $(BUILD)/3_pdn.odb
 
 # global placement and design repair
-$(eval $(call stamp,4_gpl.odb,$(BUILD)/3_pdn.odb $(FUNC_SDC) $(COMMON_TCL) flow/gpl.tcl))
+$(eval $(call stamp,4_gpl.odb,$(BUILD)/3_pdn.odb $(FUNC_SDC) $(COMMON_TCL) flow/gpl.tcl $(BUILD)/gpl_mode))
 $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.odb.inputs
 	$(call RUN_STAGE,gpl)
 gpl: $(BUILD)/4_gpl.odb
@@ -207,7 +217,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) test-sram-views
-	$(MAKE) stitch THREADS=8
+	$(MAKE) stitch THREADS=8 GPL_TIMING_DRIVEN=0
 	$(MAKE) check-floorplan PLACED=$(BUILD)/4_stitch.odb
 	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_stitch.odb --out build/signoff/ci_early
 	$(MAKE) floorplan BUILD=$(NARROW_BUILD) REVISION=narrow THREADS=8

@@ -31,7 +31,17 @@ foreach inst [$block getInsts] {
 
 # Routability mode stays off and the density moderate, because its cell inflation packs the
 # channels between SRAMs and overflows their mouths on flat sky130hd blocks.
-global_placement -density 0.5 -timing_driven
+# Placement is timing driven. Its two timing iterations took 25 of the stage's 26 minutes at
+# six threads (two repair_design passes and the resizer's rework of the buffering on 83,000
+# pins each; run 24p), so continuous integration, whose checks of the placed database (taps,
+# rows, utilization, scan chains and constraints) read no timing, places by wire length alone
+# with GPL_TIMING_DRIVEN=0. Every layout is placed timing driven.
+if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
+  global_placement -density 0.5 -timing_driven
+} else {
+  utl::report "gpl: placement without timing (GPL_TIMING_DRIVEN=0), for continuous integration only"
+  global_placement -density 0.5
+}
 
 # Synthesis leaves one tie cell of each kind for the whole block, so each load gets its own beside it.
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
