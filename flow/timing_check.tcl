@@ -32,46 +32,47 @@ if {[llength $corners] > 1} {
   puts $handle "setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]\
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
   close $handle
-  return
-}
-set corner [lindex $corners 0]
-set electrical $reports/$::env(CHECK_STAGE)_electrical_$corner.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
+} else {
+  # one corner: its electrical report and counts, SRAM outputs included
+  set corner [lindex $corners 0]
+  set electrical $reports/$::env(CHECK_STAGE)_electrical_$corner.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
 
-# OpenSTA's list of violators leaves out SRAM outputs over the views' capacitance limit, which
-# its worst slack and sign-off both count (CORR1's dout1[22] at 28.4 fF against 27.6 in run 22),
-# so they are added to the report in the list's own form.
-set capacitance_misses [sta::max_capacitance_violation_count]
-set handle [open $electrical]
-set listed [read $handle]
-close $handle
-set macro_misses {}
-foreach master $sram_masters {
-  set handle [open $build/sram/${master}_TT_1p8V_25C.lib]
-  if {![regexp {max_capacitance : ([0-9.]+)} [read $handle] - limit]} {
-    error "timing_check: no capacitance limit in the view of $master"
-  }
+  # OpenSTA's list of violators leaves out SRAM outputs over the views' capacitance limit, which
+  # its worst slack and sign-off both count (CORR1's dout1[22] at 28.4 fF against 27.6 in run 22),
+  # so they are added to the report in the list's own form.
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  set handle [open $electrical]
+  set listed [read $handle]
   close $handle
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set load [expr {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] * 1e12}]
-      if {$load > $limit && [string first $name $listed] < 0} {
-        lappend macro_misses [format "%s %.5f %.5f %.5f (VIOLATED)" $name $limit $load [expr {$limit - $load}]]
+  set macro_misses {}
+  foreach master $sram_masters {
+    set handle [open $build/sram/${master}_TT_1p8V_25C.lib]
+    if {![regexp {max_capacitance : ([0-9.]+)} [read $handle] - limit]} {
+      error "timing_check: no capacitance limit in the view of $master"
+    }
+    close $handle
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set load [expr {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] * 1e12}]
+        if {$load > $limit && [string first $name $listed] < 0} {
+          lappend macro_misses [format "%s %.5f %.5f %.5f (VIOLATED)" $name $limit $load [expr {$limit - $load}]]
+        }
       }
     }
   }
-}
-if {[llength $macro_misses]} {
-  set handle [open $electrical a]
-  puts $handle "max capacitance\n\nPin Limit Cap Slack\n[join $macro_misses \n]"
+  if {[llength $macro_misses]} {
+    set handle [open $electrical a]
+    puts $handle "max capacitance\n\nPin Limit Cap Slack\n[join $macro_misses \n]"
+    close $handle
+    incr capacitance_misses [llength $macro_misses]
+  }
+  set handle [open $reports/$::env(CHECK_STAGE)_violators_$corner.txt w]
+  puts $handle "setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]\
+    slew [sta::max_slew_violation_count] capacitance $capacitance_misses"
   close $handle
-  incr capacitance_misses [llength $macro_misses]
 }
-set handle [open $reports/$::env(CHECK_STAGE)_violators_$corner.txt w]
-puts $handle "setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]\
-  slew [sta::max_slew_violation_count] capacitance $capacitance_misses"
-close $handle
