@@ -158,22 +158,23 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_repair.odb.inputs
 	$(call RUN_STAGE,repair)
 cts: $(BUILD)/6_repair.odb
 
-# global route with antenna repair, detailed route, ECO and fill
+# global route with antenna repair and the clock rounds, detailed route, ECO and fill
 ifeq ($(REVISION),narrow)
 GRT_FLOW := flow/narrow
-GRT_NARROW := flow/narrow/grt.tcl flow/narrow/grt_repair.tcl flow/narrow/clock_layers.tcl
+GRT_NARROW := flow/narrow/grt.tcl flow/narrow/grt_repair.tcl flow/narrow/grt_clock.tcl flow/narrow/clock_layers.tcl
 else
 GRT_FLOW := flow
 endif
 $(eval $(call stamp,7_grt.odb,$(BUILD)/6_repair.odb $(FUNC_SDC) $(COMMON_TCL) flow/grt.tcl flow/grt_layers.tcl \
-  flow/grt_repair.tcl $(GRT_NARROW)))
+  flow/grt_repair.tcl flow/grt_clock.tcl flow/eco_clock.tcl flow/edit_procs.tcl $(GRT_NARROW)))
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log $(GRT_FLOW)/grt.tcl
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_clock.log $(GRT_FLOW)/grt_clock.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log $(GRT_FLOW)/grt_repair.tcl
 $(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
-$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
+$(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/edit_procs.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/timing_check.tcl flow/extract.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
 $(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))

@@ -29,6 +29,8 @@ set flow $::env(PROJECT_ROOT)/flow
 # 2.607 to 3.708 ns and 14 clock pins over the slew limit at the typical corner. The clock
 # rounds aim at a latest register by 3.40 ns and a window of 0.50 ns, 0.1 ns inside both
 # targets, since the routes of the edited nets are not known when the edits are chosen.
+# The same edits now run at global route (flow/grt_clock.tcl), 0.15 ns earlier, so that on a
+# routed tree inside the aims these rounds find nothing to edit and route nothing.
 # From round 4 on, clock nets may also use met2. With met3 and met4 only, the clock nets that a
 # round routed again around the mouth of the gap between RES0 and CORR1, where those layers
 # are full, came out up to 2.4 times as long (1,079 um against 2,580 um through the strip under

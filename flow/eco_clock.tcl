@@ -1,6 +1,7 @@
 # Clock tree edits of an ECO round (flow/eco_repair.tcl), judged on the source's extracted
-# parasitics at the slow corner. The tree is built on placement estimates (flow/cts.tcl), and on
-# run 20's routed database clk_core reached 3.067 to 4.099 ns and clk_cfg 2.607 to 3.708 ns.
+# parasitics at the slow corner, and of the clock rounds at global route (flow/grt_clock.tcl),
+# judged on global-route estimates. The tree is built on placement estimates (flow/cts.tcl), and
+# on run 20's routed database clk_core reached 3.067 to 4.099 ns and clk_cfg 2.607 to 3.708 ns.
 # A tree round (ECO_CLOCK=tree) mends the two causes found there:
 #  - a tree cell placed at a macro's edge far from both its driver and its loads (a clk_cfg
 #    level-1 inverter at RES0's top edge, between a driver and a load at its bottom edge) is
@@ -16,6 +17,8 @@
 #  - an early subtree gets delay cells at its input.
 # A repeat round (ECO_CLOCK=repeat) buffers the far end of long leaf-level nets (below).
 # Only late subtrees are sped up, so that early branches do not move further from the rest.
+# flow/grt_clock.tcl sources this file once a round in one session: arrivals are read afresh.
+array unset below_cache
 set clock_latest $::env(ECO_CLOCK_LATEST)
 set clock_earliest [expr {$clock_latest - $::env(ECO_CLOCK_WINDOW)}]
 set clock_slew_limit 0.40

@@ -16,10 +16,8 @@ foreach corner $corners {
 }
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+source $::env(PROJECT_ROOT)/flow/edit_procs.tcl
+set before [masters_now]
 global_route -start_incremental
 
 # A macro's output cannot be sized, and repair_design does not buffer it: run 17e left
@@ -100,25 +98,6 @@ foreach entry [macro_outputs_over_capacitance $build/reports/${source}_electrica
 # it times a net that it has changed without parasitics (EST-0027). Such a net gets a buffer
 # halfway between its driver and its loads' centre, moved out of any macro, which then
 # drives all of its loads; both halves are then about half as long.
-proc point_outside_macros {x y offset} {
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x <= [$box xMin] - $offset || $x >= [$box xMax] + $offset ||
-        $y <= [$box yMin] - $offset || $y >= [$box yMax] + $offset} {
-      continue
-    }
-    set edges [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
-      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
-    lassign [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2] x y
-  }
-  return [list $x $y]
-}
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -194,22 +173,7 @@ if {$::env(ECO_CLOCK) ne ""} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
   }
 }
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] ||
-      [lsearch -exact $clock_edited $inst] >= 0} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set changed [legalize_changed $before $clock_edited]
 # Nets to route again: those of new and resized cells, and those of the cells that abut
 # them in their row, whose pin access the new neighbour can change. Clock nets of the
 # neighbours keep their wires. Run 13's ECO stopped with DRT-1231 on a pin of an untouched

@@ -1,10 +1,12 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/setup.tcl
-read_stage 7_grt_antennas
+read_stage 7_grt_clock
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 source $::env(PROJECT_ROOT)/flow/grt_layers.tcl
+# clock nets may use met2 since the clock rounds (flow/grt_clock.tcl)
+set_routing_layers -signal met1-met4 -clock met2-met4
 set reports $build/reports
 
 # The diodes and jumpers of the antenna step reroute nets incrementally, which can undo part of
@@ -13,13 +15,20 @@ set reports $build/reports
 # mend (trials on run 16n's repaired database, run 17 record). Where the estimate misses after
 # them, timing is repaired again without removing buffers, and the few nets that this breaks get
 # diodes once more. As in flow/grt.tcl, scan_en is left free for hold.
+# The clock rounds before (flow/grt_clock.tcl) move registers' clocks by up to a few tenths of a
+# nanosecond. On run 20's global route they left no negative slack, but the worst hold slack at
+# 0.00 ns against the 0.10 ns margin of the first repair, with 27 setup and 46 hold endpoints
+# inside the margins (trial 24c), so hold under its margin also starts a repair. In the rounds'
+# own session repair_timing stopped with EST-0104.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 report_wns
-if {[sta::worst_slack -max] < 0} {
-  utl::report "grt: setup missed after antenna repair, repairing again"
+report_worst_slack -min
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0.10} {
+  utl::report "grt: setup missed or hold under its margin after the antenna repair and the clock rounds,\
+    repairing again"
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.30 -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
   repair_timing -hold -hold_margin 0.10 -max_utilization $::env(MAX_UTILIZATION)
