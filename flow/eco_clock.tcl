@@ -15,7 +15,7 @@
 #    stays in the window (one of 0.877 ns sat behind a 0.51 ns slew);
 #  - a leaf inverter on a late branch is driven by a nearer level-1 inverter of its clock;
 #  - an early subtree gets delay cells at its input.
-# A repeat round (ECO_CLOCK=repeat) buffers the far end of long leaf-level nets (below).
+# A repeat round (ECO_CLOCK=repeat) buffers long leaf-level nets halfway (below).
 # Only late subtrees are sped up, so that early branches do not move further from the rest.
 # flow/grt_clock.tcl sources this file once a round in one session: arrivals are read afresh.
 array unset below_cache
@@ -409,9 +409,13 @@ if {$::env(ECO_CLOCK) eq "balance"} {
     balance_net [[$clock_block findBTerm $port] getNet] 0.0
   }
 }
-# A leaf whose input comes down a long wire with a slow edge gets a buffer among such leaves of
-# its net. Twins halve a driver's load but not the wire's resistance: after round 4 the far end
+# Leaves whose inputs come down a long wire with a slow edge get a buffer, which drives them.
+# Twins halve a driver's load but not the wire's resistance: after round 4 the far end
 # of clk_core_gated1_150's 900 um net still gave its leaves 0.198 ns of output slew at tt.
+# The buffer stands halfway between the net's driver and those leaves' centre. Among the leaves
+# (run 22's round 7) it took the far end's slow edge and was moved halfway by round 10 (run 23);
+# on run 24b's global route a repeater among the leaves of clk_core_gated1_156's 1,079 um net
+# made them 0.21 ns later (3.290 ns), and one halfway 0.17 ns (3.248 ns).
 set repeaters 0
 if {$::env(ECO_CLOCK) eq "repeat"} {
   set far [dict create]
@@ -433,8 +437,9 @@ if {$::env(ECO_CLOCK) eq "repeat"} {
       incr sx $x
       incr sy $y
     }
-    lassign [point_outside_macros [expr {$sx / [llength $inputs]}] [expr {$sy / [llength $inputs]}] \
-      [ord::microns_to_dbu 2.0]] x y
+    lassign [driver_point $net] source
+    lassign [point_outside_macros [expr {([lindex $source 0] + $sx / [llength $inputs]) / 2}] \
+      [expr {([lindex $source 1] + $sy / [llength $inputs]) / 2}] [ord::microns_to_dbu 2.0]] x y
     set buffer_name ${name}_repeater
     set buffer [odb::dbInst_create $clock_block $master $buffer_name]
     $buffer setLocation $x $y
