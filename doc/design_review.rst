@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L18 from the layout runs. No
+first RTL was being written, and rows L1 to L20 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -187,3 +187,13 @@ requirement was eased.
      - medium
      - ``scripts/canonical_netlist.py`` numbers those buffers by their output nets after synthesis; three runs in two folders then gave identical netlists. Address randomisation off (``setarch -R``) had not changed it. Runs 20 to 23 were built before the fix.
      - run 23
+   * - L19
+     - The clock trees are built and balanced on placement estimates, which read run 20's clk_core 0.607 ns earlier than the routed extraction on average (up to 1.288 ns), so their late branches showed only after detailed routing, and the ECO's clock rounds, each with a route of its own, took about two hours of a build. The global route's estimate read the same pins 0.148 ns earlier than the route (sd 0.051 ns).
+     - high
+     - The ECO's clock edits also run at global route (``flow/grt_clock.tcl``), aiming 0.15 ns earlier, followed by a timing repair on the new tree: on run 20's global route clk_core 2.771 to 3.238 ns and clk_cfg 2.867 to 3.085 ns. The ECO's clock rounds stay for what the route leaves. Routed once without any ECO round, run 20's tree then came at clk_core 2.860 to 3.376 ns (skew 0.517 ns) and clk_cfg 2.860 to 3.059 ns, against run 23's 2.913 to 3.493 ns after ten rounds. On run 24b's tree, which came out at 0.429 ns of skew, the balance window now follows the clock's latest register and the repeat round's buffer stands halfway; the rounds leave 0.597 ns at global route there, and a balance that closes the spread after a repeater is still open.
+     - runs 24g, 24c and 24b
+   * - L20
+     - The timing check of both corners in one session ended with a top-level ``return``, which OpenROAD ends with exit 1; the ECO's first round stopped on the narrowed revision, and rounds 1 to 7 of a build from an empty folder would have stopped the same way.
+     - high
+     - The joint branch ends in an else, and the narrowed revision's ECO ran on.
+     - run 24n
