@@ -190,7 +190,7 @@ requirement was eased.
    * - L19
      - The clock trees are built and balanced on placement estimates, which read run 20's clk_core 0.607 ns earlier than the routed extraction on average (up to 1.288 ns), so their late branches showed only after detailed routing, and the ECO's clock rounds, each with a route of its own, took about two hours of a build. The global route's estimate read the same pins 0.148 ns earlier than the route (sd 0.051 ns).
      - high
-     - The ECO's clock edits also run at global route (``flow/grt_clock.tcl``), aiming 0.15 ns earlier, followed by a timing repair on the new tree: on run 20's global route clk_core 2.771 to 3.238 ns and clk_cfg 2.867 to 3.085 ns. The ECO's clock rounds stay for what the route leaves. Routed once without any ECO round, run 20's tree then came at clk_core 2.860 to 3.376 ns (skew 0.517 ns) and clk_cfg 2.860 to 3.059 ns, against run 23's 2.913 to 3.493 ns after ten rounds. On run 24b's tree, which came out at 0.429 ns of skew, the balance window now follows the clock's latest register and the repeat round's buffer stands halfway; the rounds leave 0.597 ns at global route there, and a balance that closes the spread after a repeater is still open.
+     - The ECO's clock edits also run at global route (``flow/grt_clock.tcl``), aiming 0.15 ns earlier, followed by a timing repair on the new tree: on run 20's global route clk_core 2.771 to 3.238 ns and clk_cfg 2.867 to 3.085 ns. The ECO's clock rounds stay for what the route leaves. Routed once without any ECO round, run 20's tree then came at clk_core 2.860 to 3.376 ns (skew 0.517 ns) and clk_cfg 2.860 to 3.059 ns, against run 23's 2.913 to 3.493 ns after ten rounds. On run 24b's tree, which came out at 0.429 ns of skew, the balance window now follows the clock's latest register and the repeat round's buffer stands halfway; the rounds leave 0.597 ns at global route there; its route of the rounds before those fixes read clk_core at 2.797 to 3.494 ns (skew 0.697 ns) before the ECO, and a balance that closes the spread after a repeater is still open.
      - runs 24g, 24c and 24b
    * - L20
      - The timing check of both corners in one session ended with a top-level ``return``, which OpenROAD ends with exit 1; the ECO's first round stopped on the narrowed revision, and rounds 1 to 7 of a build from an empty folder would have stopped the same way.

@@ -205,7 +205,8 @@ The setting is written into ``gpl_mode`` in the build folder, which is an
 input of the placement stage, so a database placed for CI is never taken
 for a layout's, and every layout is still placed timing driven. ``.ci/run``
 on a clean clone of 4f63f60 with an empty HOME passed in 564 s (9.4 minutes),
-against 2,112 s on 81b5290 (run 23); global placement took 6.5 minutes,
+against 2,112 s on 81b5290 (run 23), and in 579 s on 92dc8c5, with the clock
+rounds at global route and the timing check's fix; global placement took 6.5 minutes,
 most of it in the final repair_design. The floorplan check passed on the
 stitched database, with cells on 39.70% of the free area against 39.24% on
 81b5290's timing-driven placement (limit 44.0%).
@@ -255,7 +256,20 @@ loads; not kept. With that order and a step of 0.35 ns the first balance
 round put in 41 delay cells and left 2.585 to 3.230 ns (the earliest
 registers came earlier, their parents now loaded by a delay cell's input),
 and the second 2.745 to 3.290 ns, a skew of 0.544 ns; not adopted without a
-route. A balance that closes the spread after a repeater is open,
-and so is the routed result of these rounds on this tree: the run stopped
-with the work, in its detailed route, and since its global route predates
-both fixes, make redoes this build from the global route.
+route.
+
+The run's own route, of the global route made before both fixes (2.725 to
+3.292 ns), took 2 h 05 min at five threads to no marker. On it, extracted at
+the slow corner's maximum RC, ``scripts/measure_targets.tcl`` read clk_core
+at 2.797 to 3.494 ns, a skew of 0.697 ns, which misses the 0.6 ns target
+before any ECO round, and clk_cfg at 2.944 to 3.051 ns; utilization 43.57%.
+The late end came 0.20 ns after its global-route estimate, more than run
+24g's mean of 0.148 ns, and the early end 0.07 ns. So on this tree the
+rounds at global route did not close clk_core's spread; by the same
+differences the fixed rounds' 0.597 ns at global route would route to about
+0.7 ns as well (reasoning, not a run). A balance that closes the spread
+after a repeater, with the delay that a placed delay cell really adds, is
+open, and the ECO's clock rounds still have that to mend here. The antenna check then found 87 nets and added 194
+diodes, and the second route was running when the work stopped. Since its
+global route predates both fixes, make redoes this build from the global
+route.

@@ -52,4 +52,4 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 24n,24_clock_rounds_at_global_route.rst,flat (base netlist),ECO round 1,,,2264.12 x 1425.28,,-0.79,-9.78,0.02,,0,"antenna round and second route 69 at 8 threads (DRT_FROM_CHECKPOINT=1, commit d044a0e); ECO from 19:07 at 10 threads, round 1's route stopped after pass 41 (15 markers)","narrowed revision's detailed route resumed at its antenna round: 449 diodes, second route 5,655 to 0 markers in 42 passes, 4,725,261 um, 6 nets still over the antenna ratio; ECO's first attempt stopped at the joint timing check (fixed in 5ce8c34); slack is that check on the route, with 620 slew and capacitance pins (447 on diodes)"
 24p,24_clock_rounds_at_global_route.rst,flat,global placement,,,2264.12 x 1509.60,,0.00,0.00,,,,25.8 at 6 threads,"global placement alone on the CI clone's database of commit 81b5290, log lines timed: the two timing-driven iterations took 24.8 minutes (repair_design and the resizer's rework of the buffering)"
 24ci,24_clock_rounds_at_global_route.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,9.4 (564 s),".ci/run on a clean clone of commit 4f63f60 with an empty HOME, CI placed by wire length (GPL_TIMING_DRIVEN=0): pass; against 35.2 minutes on 81b5290"
-24b,24_clock_rounds_at_global_route.rst,flat,detailed route,,,2264.12 x 1509.60,,0.00,0.00,0.10,0,,"synthesis 1, floorplan to power grid 1, gpl 23, stitch and dpl 1, cts 2, repair 1, grt 4, clock rounds 1.5, repair 2.4 at 5 threads; first detailed route at 41 markers after pass 18 (two hours in)","make route from an empty build folder on commit 9fbcf35: first layout of the canonical netlist; at global route clk_core 2.651 to 3.080 ns before the clock rounds and 2.725 to 3.292 ns after them (the balance window's fixed lower edge added 36 delay cells; fixed in 2d9f0d8 and 3ff0800, which leave 2.651 to 3.248 ns on the same database); slack is the global-route estimate after the repair"
+24b,24_clock_rounds_at_global_route.rst,flat,detailed route,,,2264.12 x 1509.60,,0.00,0.00,0.10,0,,"synthesis 1, floorplan to power grid 1, gpl 23, stitch and dpl 1, cts 2, repair 1, grt 4, clock rounds 1.5, repair 2.4 at 5 threads; first detailed route 125 (clean), antenna round (87 nets, 194 diodes) stopped in its second route","make route from an empty build folder on commit 9fbcf35: first layout of the canonical netlist; at global route clk_core 2.651 to 3.080 ns before the clock rounds and 2.725 to 3.292 ns after them (the balance window's fixed lower edge added 36 delay cells; fixed in 2d9f0d8 and 3ff0800, which leave 2.651 to 3.248 ns on the same database); first route read by make measure's script: clk_core 2.797 to 3.494 ns, skew 0.697 ns (missed), clk_cfg 2.944 to 3.051 ns, utilization 43.57%; slack is the global-route estimate after the repair"
