@@ -162,8 +162,8 @@ long nets, 52 placement buffers, 13 SRAM drivers and 11 clock-gated tree
 cells. Round 1 (ten threads, from 19:07) buffered 5 SRAM outputs, resized
 36 cells for slew and 32 for setup, and gave 385 nets to the router (66
 cells added or resized). Its route was at 46 markers after pass 25, two
-hours in, and had 15 markers after pass 41 when the work stopped: no round of
-the ECO was saved.
+hours in, and had 11 markers after pass 49, three hours in, when the work
+stopped: no round of the ECO was saved.
 
 Global placement's time (run 24p)
 ---------------------------------

@@ -49,7 +49,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 23n,23_late_clock_branches.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,,,,0,,"first detailed route 293 at 7 threads (pass 39 clean); antenna round and second route stopped after 41","narrowed revision's detailed route by make from run 22n's global route: first route clean, 4,720,892 um; antenna check 167 nets, 449 diodes; second route 27,664 to 6,171 markers in four passes, stopped; tail markers at CORR3's south-east corner, 20 um above the east pin column"
 24g,24_clock_rounds_at_global_route.rst,flat,global route and detailed route,,,2264.12 x 1509.60,,,,,,,"three arrival reads, a few minutes each at 2 threads","clock arrivals of run 20's tree at ss, 10,914 clk_core pins: placement estimate 2.487 to 2.974 ns, global-route estimate 2.928 to 4.227 ns, routed and extracted at sign-off's RC 3.068 to 4.099 ns; the route 0.607 ns after the placement estimate and 0.148 ns after the global-route estimate on average (sd 0.084 and 0.051 ns)"
 24c,24_clock_rounds_at_global_route.rst,flat,detailed route,128145,0.833,2264.12 x 1509.60,43.94,-0.47,-1.25,0.05,0,0,"clock rounds 2 and repair 2 at 4 to 5 threads; detailed route 194 at 5 threads (first route 125, antenna round and second route 69) beside runs 24n and 24b","trial on run 20's global route with scripts outside the repository (the steps that became flow/grt_clock.tcl and flow/grt_repair.tcl in 9fbcf35): clock rounds aiming at 3.25 ns, routed without ECO: make measure's script passes every target, clk_core 2.860 to 3.376 ns (skew 0.517), clk_cfg 2.860 to 3.059 ns; slack is the flow's check by corner at sign-off's RC on the routed database, 7 setup endpoints, 94 slew and 14 capacitance pins at ss; cells and area from make measure's script on the first route"
-24n,24_clock_rounds_at_global_route.rst,flat (base netlist),ECO round 1,,,2264.12 x 1425.28,,-0.79,-9.78,0.02,,0,"antenna round and second route 69 at 8 threads (DRT_FROM_CHECKPOINT=1, commit d044a0e); ECO from 19:07 at 10 threads, round 1's route stopped after pass 41 (15 markers)","narrowed revision's detailed route resumed at its antenna round: 449 diodes, second route 5,655 to 0 markers in 42 passes, 4,725,261 um, 6 nets still over the antenna ratio; ECO's first attempt stopped at the joint timing check (fixed in 5ce8c34); slack is that check on the route, with 620 slew and capacitance pins (447 on diodes)"
+24n,24_clock_rounds_at_global_route.rst,flat (base netlist),ECO round 1,,,2264.12 x 1425.28,,-0.79,-9.78,0.02,,0,"antenna round and second route 69 at 8 threads (DRT_FROM_CHECKPOINT=1, commit d044a0e); ECO from 19:07 at 10 threads, round 1's route stopped after pass 49 (11 markers)","narrowed revision's detailed route resumed at its antenna round: 449 diodes, second route 5,655 to 0 markers in 42 passes, 4,725,261 um, 6 nets still over the antenna ratio; ECO's first attempt stopped at the joint timing check (fixed in 5ce8c34); slack is that check on the route, with 620 slew and capacitance pins (447 on diodes)"
 24p,24_clock_rounds_at_global_route.rst,flat,global placement,,,2264.12 x 1509.60,,0.00,0.00,,,,25.8 at 6 threads,"global placement alone on the CI clone's database of commit 81b5290, log lines timed: the two timing-driven iterations took 24.8 minutes (repair_design and the resizer's rework of the buffering)"
 24ci,24_clock_rounds_at_global_route.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,9.4 (564 s),".ci/run on a clean clone of commit 4f63f60 with an empty HOME, CI placed by wire length (GPL_TIMING_DRIVEN=0): pass; against 35.2 minutes on 81b5290"
 24b,24_clock_rounds_at_global_route.rst,flat,detailed route,,,2264.12 x 1509.60,,0.00,0.00,0.10,0,,"synthesis 1, floorplan to power grid 1, gpl 23, stitch and dpl 1, cts 2, repair 1, grt 4, clock rounds 1.5, repair 2.4 at 5 threads; first detailed route 125 (clean), antenna round (87 nets, 194 diodes) stopped in its second route","make route from an empty build folder on commit 9fbcf35: first layout of the canonical netlist; at global route clk_core 2.651 to 3.080 ns before the clock rounds and 2.725 to 3.292 ns after them (the balance window's fixed lower edge added 36 delay cells; fixed in 2d9f0d8 and 3ff0800, which leave 2.651 to 3.248 ns on the same database); first route read by make measure's script: clk_core 2.797 to 3.494 ns, skew 0.697 ns (missed), clk_cfg 2.944 to 3.051 ns, utilization 43.57%; slack is the global-route estimate after the repair"
