@@ -41,7 +41,16 @@ set env(ECO_CLOCK_LATEST) 3.25
 set env(ECO_CLOCK_WINDOW) 0.50
 estimate_parasitics -global_routing
 clock_summary "before the rounds"
-foreach mode {tree balance balance repeat late} {
+# Round order. A repeater that the repeat round adds makes its leaves later, so the balance rounds
+# come after it and after the late round, once the latest register is known: on run 24b's global
+# route the order tree, balance, balance, repeat, late left clk_core at 2.651 to 3.248 ns (the
+# repeater's leaves at the top, the balance rounds' window set by the earlier 3.080 ns). Each
+# balance round judges afresh the delay cells that the one before placed: a clkbuf_4 in front of a
+# subtree both delays it by more than the 0.25 ns assumed (its load) and lightens the parent net,
+# so the first round overshoots (2.587 to 3.345 ns) and the later ones take cells out again.
+# With five balance rounds after repeat and late, run 24b's global route gave 2.752 to 3.228 ns
+# (skew 0.476 ns; no change after the fourth), and run 20's 2.771 to 3.238 ns, as before (run 25).
+foreach mode {tree repeat late balance balance balance balance balance late} {
   set env(ECO_CLOCK) $mode
   set before [masters_now]
   global_route -start_incremental
