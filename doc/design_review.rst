@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L20 from the layout runs. No
+first RTL was being written, and rows L1 to L21 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -190,10 +190,15 @@ requirement was eased.
    * - L19
      - The clock trees are built and balanced on placement estimates, which read run 20's clk_core 0.607 ns earlier than the routed extraction on average (up to 1.288 ns), so their late branches showed only after detailed routing, and the ECO's clock rounds, each with a route of its own, took about two hours of a build. The global route's estimate read the same pins 0.148 ns earlier than the route (sd 0.051 ns).
      - high
-     - The ECO's clock edits also run at global route (``flow/grt_clock.tcl``), aiming 0.15 ns earlier, followed by a timing repair on the new tree: on run 20's global route clk_core 2.771 to 3.238 ns and clk_cfg 2.867 to 3.085 ns. The ECO's clock rounds stay for what the route leaves. Routed once without any ECO round, run 20's tree then came at clk_core 2.860 to 3.376 ns (skew 0.517 ns) and clk_cfg 2.860 to 3.059 ns, against run 23's 2.913 to 3.493 ns after ten rounds. On run 24b's tree, which came out at 0.429 ns of skew, the balance window now follows the clock's latest register and the repeat round's buffer stands halfway; the rounds leave 0.597 ns at global route there; its route of the rounds before those fixes read clk_core at 2.797 to 3.494 ns (skew 0.697 ns) before the ECO, and a balance that closes the spread after a repeater is still open.
-     - runs 24g, 24c and 24b
+     - The ECO's clock edits also run at global route (``flow/grt_clock.tcl``), aiming 0.15 ns earlier, followed by a timing repair on the new tree: on run 20's global route clk_core 2.771 to 3.238 ns and clk_cfg 2.867 to 3.085 ns. The ECO's clock rounds stay for what the route leaves. Routed once without any ECO round, run 20's tree then came at clk_core 2.860 to 3.376 ns (skew 0.517 ns) and clk_cfg 2.860 to 3.059 ns, against run 23's 2.913 to 3.493 ns after ten rounds. On run 24b's tree, which came out at 0.429 ns of skew, the balance window now follows the clock's latest register and the repeat round's buffer stands halfway; the rounds leave 0.597 ns at global route there; its route of the rounds before those fixes read clk_core at 2.797 to 3.494 ns (skew 0.697 ns) before the ECO. With the balance rounds after the repeat and late rounds, five of them, the rounds leave run 24b's tree at 2.752 to 3.228 ns (skew 0.476 ns); routed, before any ECO round, 2.807 to 3.416 ns (skew 0.609 ns, 9 ps over): the latest branch moved 0.19 ns from the estimate and the earliest 0.02 ns, so the window at global route is still about 0.1 ns too wide for the route, and the ECO's clock rounds mend the rest.
+     - runs 24g, 24c, 24b and 25b
    * - L20
      - The timing check of both corners in one session ended with a top-level ``return``, which OpenROAD ends with exit 1; the ECO's first round stopped on the narrowed revision, and rounds 1 to 7 of a build from an empty folder would have stopped the same way.
      - high
      - The joint branch ends in an else, and the narrowed revision's ECO ran on.
      - run 24n
+   * - L21
+     - The narrowed revision's west and east pins stay at the base's positions and now end 20 um below the upper macro row, so the band under that row's lower edges takes both the pins' nets and the macros' own. On the canonical netlist the placement and its repairs filled that band under CORR2's west end to 77 to 96% (50 um tiles), and the detailed route stalled there: 10,164 of 13,219 markers after pass 8, met1 and met2 shorts and spacing.
+     - high
+     - Open. A first attempt held the global placer to half density in a band 100 um deep under each upper macro (partial blockages, taken out before legalization): the band's tiles under CORR2 then held 13 to 44% against 34 to 76% after placement, but global routing overflowed by 153 (met3 139), so it was reverted.
+     - run 25n

@@ -53,3 +53,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 24p,24_clock_rounds_at_global_route.rst,flat,global placement,,,2264.12 x 1509.60,,0.00,0.00,,,,25.8 at 6 threads,"global placement alone on the CI clone's database of commit 81b5290, log lines timed: the two timing-driven iterations took 24.8 minutes (repair_design and the resizer's rework of the buffering)"
 24ci,24_clock_rounds_at_global_route.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,9.4 (564 s),".ci/run on a clean clone of commit 4f63f60 with an empty HOME, CI placed by wire length (GPL_TIMING_DRIVEN=0): pass; against 35.2 minutes on 81b5290"
 24b,24_clock_rounds_at_global_route.rst,flat,detailed route,,,2264.12 x 1509.60,,0.00,0.00,0.10,0,,"synthesis 1, floorplan to power grid 1, gpl 23, stitch and dpl 1, cts 2, repair 1, grt 4, clock rounds 1.5, repair 2.4 at 5 threads; first detailed route 125 (clean), antenna round (87 nets, 194 diodes) stopped in its second route","make route from an empty build folder on commit 9fbcf35: first layout of the canonical netlist; at global route clk_core 2.651 to 3.080 ns before the clock rounds and 2.725 to 3.292 ns after them (the balance window's fixed lower edge added 36 delay cells; fixed in 2d9f0d8 and 3ff0800, which leave 2.651 to 3.248 ns on the same database); first route read by make measure's script: clk_core 2.797 to 3.494 ns, skew 0.697 ns (missed), clk_cfg 2.944 to 3.051 ns, utilization 43.57%; slack is the global-route estimate after the repair"
+25t,25_balance_after_repeat.rst,flat,global route,,,2264.12 x 1509.60,,,,,,,about 2.5 each at 3 threads,"scratch runs of flow/grt_clock.tcl on run 24b's and run 20's 7_grt_antennas.odb: with the balance rounds after the repeat and late rounds, five of them, clk_core 2.752 to 3.228 ns (skew 0.476 ns) and 2.771 to 3.238 ns; three balance rounds 2.752 to 3.321 ns; a window of 0.40 ns 2.852 to 3.302 ns; larger delay cells never chosen; became commit 62a86f4"
+25b,25_balance_after_repeat.rst,flat,ECO round 1,127437,0.827,2264.12 x 1509.60,43.56,-0.41,-1.78,0.04,0,0,"grt 3.3, clock rounds 2.6, repair 1.9 at 8 threads; detailed route 129 (first route 83, antenna round 46); ECO round 1 from 01:07, its second route stopped after 107","make route on commit 62a86f4 from run 24b's build folder, redone from the global route: clk_core 2.752 to 3.228 ns at global route; first route read by make measure's script: clk_core 2.797 to 3.434 ns (skew 0.637), clk_cfg 2.713 to 3.064 ns, utilization 43.56% (cells and area from the same read); after the antenna round (95 nets, 199 diodes) clk_core 2.807 to 3.416 ns (skew 0.609 ns, missed), clk_cfg 2.712 to 3.063 ns; slack is the ECO's joint check at sign-off's RC; ECO round 1's antenna round (13 nets, 48 diodes) left one met1 short from pass 33 to pass 51, not saved"
+25n,25_balance_after_repeat.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.05,0,,"gpl 34, dpl 0.3, cts 2.3, repair 1.1, grt 13.3, clock rounds 2.9, repair 2.2 at 7 threads; detailed route stopped in pass 9 after 160","narrowed revision by make on commit 62a86f4 from an empty folder: clk_core 2.755 to 3.250 ns, clk_cfg 2.533 to 2.990 ns at global route; slack the global-route estimate after repair; route markers 136,873 after pass 0, 15,921 after pass 6, 13,219 in pass 8's report, 10,164 of them under CORR2's west end (band filled to 77 to 96%)"
+25p,25_balance_after_repeat.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,153,,"scratch placement 35 at 7 threads; by make on a0a21ea placement 35, dpl to repair 4, grt 3.1 at 7 threads","narrowed placement with partial blockages at 50% in a band 100 um deep under the upper macros during global placement: band under CORR2 28 to 44% full against 68 to 76% (50 um tiles, y 900 to 950 um), gpl worst slack -0.58 ns against -1.39 ns; global routing overflowed by 153 (met3 139, met4 9, met2 5); reverted in 512908c"
