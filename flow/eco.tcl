@@ -94,6 +94,13 @@ proc check_timing {stage mode} {
   return [violators $stage]
 }
 
+proc marker_count {drc_report} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $markers
+}
+
 # ECO_FIRST_ROUND restarts the stage at a later round, from what the earlier rounds left.
 set first 1
 if {[info exists ::env(ECO_FIRST_ROUND)]} {
@@ -127,9 +134,7 @@ foreach spec $rounds {
 
   # An ECO mends the last misses of a finished route. Over more than 100 router markers
   # the routing itself is not finished, and the database is taken as it is.
-  set handle [open $reports/${source}_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
+  set markers [marker_count $reports/${source}_drc.rpt]
   puts "eco: $markers router markers on $source"
   if {$markers > 100} {
     break
@@ -179,6 +184,18 @@ foreach spec $rounds {
   }
   if {!$routed} {
     error "eco: the router stopped on pins without access in four attempts"
+  }
+  # A few markers that the route leaves are retried, twice at most, each retry in a session of
+  # its own (flow/eco_retry.tcl). Over 40 the route is taken as it is, and the marker check at
+  # the start of the next round judges it.
+  for {set retry 1} {$retry <= 2} {incr retry} {
+    set markers [marker_count $reports/${stage}_drc.rpt]
+    if {$markers == 0 || $markers > 40} {
+      break
+    }
+    puts "eco: round $round's route left $markers router markers, retry $retry"
+    run_openroad $build/logs/${stage}_retry_$retry.log $flow/eco_retry.tcl \
+      [list ECO_STAGE=$stage ECO_CLOCK_LAYERS=$clock_layers]
   }
   set counts [check_timing $stage $check]
   lassign $counts setup hold electrical
