@@ -1,14 +1,16 @@
 # A retry of an ECO round's route (flow/eco.tcl), in a session of its own, on the database that
 # flow/eco_route.tcl or the retry before left with a few router markers. The wires of every net
 # that the markers name are destroyed, each marker's spot gets a routing obstruction on its
-# layer, 0.5 um round it, unless a signal pin lies there, and the nets are routed again; the
-# obstructions are taken out afterwards and the antenna check is made again.
+# layer and the routing layer above, 0.5 um round it, unless a signal pin lies there, and the
+# nets are routed again; the obstructions are taken out afterwards and the antenna check is
+# made again.
 # The retry runs in a session of its own because the router, called a second time in one
 # session, did not keep out of obstructions made after its first call: in run 26c the shorts at
 # RES1's lower east corner came back inside them, and no marker named them. A new
 # session on run 26b's round-1 database, with met1 and met2 obstructed over those shorts and
 # their three nets' wires destroyed, came to one marker after 16 passes, a spacing between a
-# wire and the obstruction itself, which goes with the obstruction (run 26s).
+# wire and the obstruction itself, which goes with the obstruction; with met1 alone obstructed
+# over the same two met1 shorts, two met2 shorts came up beside them (run 26s).
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set stage $::env(ECO_STAGE)
 read_db $build/${stage}.odb
@@ -79,21 +81,24 @@ foreach name $nets {
 }
 set margin [ord::microns_to_dbu 0.5]
 set obstructions {}
+set routing_layers {met1 met2 met3 met4}
 foreach box [lsort -unique $boxes] {
   lassign $box name x1 y1 x2 y2
-  set layer [$tech findLayer $name]
   set x1 [expr {$x1 - $margin}]
   set y1 [expr {$y1 - $margin}]
   set x2 [expr {$x2 + $margin}]
   set y2 [expr {$y2 + $margin}]
-  if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [pin_near $x1 $y1 $x2 $y2]} {
-    utl::report "eco_retry: no obstruction on $name at [ord::dbu_to_microns $x1]\
-      [ord::dbu_to_microns $y1], a pin lies there or the layer routes nothing"
+  set at [lsearch -exact $routing_layers $name]
+  if {$at < 0 || [pin_near $x1 $y1 $x2 $y2]} {
+    utl::report "eco_retry: no obstruction for the marker on $name at [ord::dbu_to_microns $x1]\
+      [ord::dbu_to_microns $y1], a pin lies there or the layer is not a signal routing layer"
     continue
   }
-  utl::report "eco_retry: obstruction on $name over [ord::dbu_to_microns $x1]\
-    [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] um"
-  lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  foreach name [lrange $routing_layers $at [expr {$at + 1}]] {
+    utl::report "eco_retry: obstruction on $name over [ord::dbu_to_microns $x1]\
+      [ord::dbu_to_microns $y1] [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2] um"
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2]
+  }
 }
 set report $reports/${stage}_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 16 -verbose 1
