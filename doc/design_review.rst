@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L21 from the layout runs. No
+first RTL was being written, and rows L1 to L22 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -200,5 +200,10 @@ requirement was eased.
    * - L21
      - The narrowed revision's west and east pins stay at the base's positions and now end 20 um below the upper macro row, so the band under that row's lower edges takes both the pins' nets and the macros' own. On the canonical netlist the placement and its repairs filled that band under CORR2's west end to 77 to 96% (50 um tiles), and the detailed route stalled there: 10,164 of 13,219 markers after pass 8, met1 and met2 shorts and spacing.
      - high
-     - Open. A first attempt held the global placer to half density in a band 100 um deep under each upper macro (partial blockages, taken out before legalization): the band's tiles under CORR2 then held 13 to 44% against 34 to 76% after placement, but global routing overflowed by 153 (met3 139), so it was reverted.
-     - run 25n
+     - Open. A first attempt held the global placer to half density in a band 100 um deep under each upper macro (partial blockages, taken out before legalization): the band's tiles under CORR2 then held 13 to 44% against 34 to 76% after placement, but global routing overflowed by 153 (met3 139), so it was reverted. The packing came from the placer's routability mode, which raised its own target density from 0.575 to 0.659 and its timing-driven repair to 0.699 (read in run 25p's placement log; run 25n's was not kept). With that target capped at 0.62 and half density only in a corner under CORR2's west end and CORR3's east end, global routing had no overflow and 2 diodes (against 179), and the detailed route came to 3,140 markers after pass 8 (against 13,219) and kept falling (run 26n); the revision is not yet routed.
+     - runs 25n, 25p and 26n
+   * - L22
+     - After ECO round 1's antenna step on the base (48 diodes, one of them 10 um from RES1's lower east corner), the route keeps one to three met1 and met2 shorts at that corner, inside the 0.62 um ring that the SRAMs' abstracts leave free of obstruction within their outline; run 25b's route kept one for 32 passes. Every later round's route would start from them.
+     - high
+     - Open. The ECO's routes now give up after 16 passes. Retries in the router's own session, with the markers' nets' wires destroyed (run 26b) and with a routing obstruction over each marker as well (run 26c), left two and three shorts there; the router did not keep out of obstructions made after its first call. An obstruction of met1 and met2 over the SRAMs' whole outlines made 242 new spacing markers against the wires along their edges. At four threads the same antenna step routed clean after pass 7, and a retry in a session of its own with met1 and met2 obstructed left only a spacing to the obstruction itself, where met1 alone left two met2 shorts beside the spot; at eight threads the same retry left three markers within 5 um of it (run 26s); that retry, twice at most and obstructing the marker's layer and the one above, is the stage's now (``flow/eco_retry.tcl``), not yet run in it.
+     - runs 25b, 26b, 26c and 26s

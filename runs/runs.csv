@@ -57,3 +57,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 25b,25_balance_after_repeat.rst,flat,ECO round 1,127437,0.827,2264.12 x 1509.60,43.56,-0.41,-1.78,0.04,0,0,"grt 3.3, clock rounds 2.6, repair 1.9 at 8 threads; detailed route 129 (first route 83, antenna round 46); ECO round 1 from 01:07, its second route stopped after 107","make route on commit 62a86f4 from run 24b's build folder, redone from the global route: clk_core 2.752 to 3.228 ns at global route; first route read by make measure's script: clk_core 2.797 to 3.434 ns (skew 0.637), clk_cfg 2.713 to 3.064 ns, utilization 43.56% (cells and area from the same read); after the antenna round (95 nets, 199 diodes) clk_core 2.807 to 3.416 ns (skew 0.609 ns, missed), clk_cfg 2.712 to 3.063 ns; slack is the ECO's joint check at sign-off's RC; ECO round 1's antenna round (13 nets, 48 diodes) left one met1 short from pass 33 to pass 51, not saved"
 25n,25_balance_after_repeat.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.05,0,,"gpl 34, dpl 0.3, cts 2.3, repair 1.1, grt 13.3, clock rounds 2.9, repair 2.2 at 7 threads; detailed route stopped in pass 9 after 160","narrowed revision by make on commit 62a86f4 from an empty folder: clk_core 2.755 to 3.250 ns, clk_cfg 2.533 to 2.990 ns at global route; slack the global-route estimate after repair; route markers 136,873 after pass 0, 15,921 after pass 6, 13,219 in pass 8's report, 10,164 of them under CORR2's west end (band filled to 77 to 96%)"
 25p,25_balance_after_repeat.rst,flat (base netlist),global route,,,2264.12 x 1425.28,,,,,153,,"scratch placement 35 at 7 threads; by make on a0a21ea placement 35, dpl to repair 4, grt 3.1 at 7 threads","narrowed placement with partial blockages at 50% in a band 100 um deep under the upper macros during global placement: band under CORR2 28 to 44% full against 68 to 76% (50 um tiles, y 900 to 950 um), gpl worst slack -0.58 ns against -1.39 ns; global routing overflowed by 153 (met3 139, met4 9, met2 5); reverted in 512908c"
+26b,26_stubborn_corner_and_narrow_density.rst,flat,ECO round 1,,,2264.12 x 1509.60,,-0.02,-0.02,0.04,,2,"ECO round 1 97 at 8 threads (first route 17, antenna route 22 passes, two retries 38), stopped in round 2's repair","make route on commit f0b0749 from run 25b's routed database: ECO round 1 changed 20 cells (97 nets), first route clean after pass 13, antenna step 13 nets and 48 diodes, one met1 short at RES1's lower east corner from pass 19; two retries that destroyed the marker nets' wires left two shorts there; after round 1 one setup endpoint at -0.02 ns (10 at -0.41 ns before), hold +0.04 ns, 2 slew pins, 2 antenna nets (joint check at sign-off's RC)"
+26c,26_stubborn_corner_and_narrow_density.rst,flat,ECO round 1,,,2264.12 x 1509.60,,,,,,3,"ECO round 1 stopped after 77 at 8 threads (repair 2, first route 17, antenna route 16 passes 31, first retry 16, second retry stopped in pass 3)","make route on commit 053379f: the same round 1 to pass 16 of its antenna route (two shorts at RES1's lower east corner); the first retry with met1 and met2 obstructions over the markers left three shorts inside the obstructed box; stopped"
+26s,26_stubborn_corner_and_narrow_density.rst,flat,ECO round 1,,,2264.12 x 1509.60,,,,,,,"scratch sessions: two routes of the antenna step at 4 threads from run 26c's 8_eco_1_before_antennas.odb (30, clean; the other stopped after 27); three retries on run 26b's 8_eco_1.odb (67 and 55 at 4 threads, 36 at 8)","ECO round 1's antenna step (13 nets, 48 diodes) in scratch sessions: with met1 and met2 obstructed over the SRAMs' whole outlines 788 markers after pass 0 and 286 after pass 7 (242 of pass 4's 329 against the obstructions), stopped; without them 476 after pass 0 and none after pass 7 (30 minutes); retries in a session of their own on run 26b's round-1 database: with met1 and met2 obstructed over its two shorts one marker after 16 passes, a spacing to the obstruction itself; flow/eco_retry.tcl of 876b26f (met1 obstructed) three after 16 passes, two of them met2 shorts beside the spot; flow/eco_retry.tcl of 6319d8b (met1 and met2 obstructed) at 8 threads: three markers left within 5 um of the spot after 16 passes, 36 minutes"
+26n,26_stubborn_corner_and_narrow_density.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.10,0,728,"gpl 36, dpl 0.3, cts 2.4, repair 1.2, grt 5.6, clock rounds 2.8, repair 2.1 at 7 threads; first detailed route 204 (clean after pass 35), antenna round (170 nets, 412 diodes) stopped after 79 at 728 markers after pass 10","narrowed revision by make on commit d2c6e69 (routability target density capped at 0.62, half density in a corner under CORR2's west end and CORR3's east end) from the base's stitched database: no overflow, 6,161,665 um, 2 diodes at global route (179 in run 25n); clk_core 2.744 to 3.239 ns, clk_cfg 2.770 to 3.232 ns at global route; slack the global-route estimate after repair; route markers 113,866 after pass 0, 15,059 after pass 4, 3,140 after pass 8 (run 25n 13,219); first route clean after pass 35, 4,727,218 um (run 23n 4 h 53 min)"
