@@ -272,25 +272,22 @@ checks:
 	$(MAKE) scan-sim NETLIST=$(BUILD)/9_final.v SCAN_SIM=$(BUILD)/scan_sim || status=1; \
 	exit $$status
 
-# every result from a clean build folder: both revisions side by side once the base is stitched,
-# their own checks, the pin comparison, the views and their comparison, and both whole sign-off runs
+# every result from a clean build folder: the base with its own checks, views and whole sign-off
+# run, then the narrowed revision from the base's stitched database, the pin comparison, its
+# views and its sign-off run. Each revision has the machine to itself.
+SIGNOFF_THREADS ?= 12
 signoff:
 	rm -rf $(BASE_BUILD) $(NARROW_BUILD)
-	$(MAKE) stitch THREADS=8
 	status=0; \
-	$(MAKE) route THREADS=8 & base=$$!; \
-	$(MAKE) narrow THREADS=7 & narrow=$$!; \
-	wait $$base || status=1; \
-	wait $$narrow || status=1; \
+	$(MAKE) route THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views compare-views || status=1; \
+	$(SIGNOFF) run signoff/gsic.toml -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) narrow THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) checks BUILD=$(NARROW_BUILD) REVISION=narrow || status=1; \
 	$(MAKE) compare-pins || status=1; \
-	$(MAKE) views compare-views || status=1; \
 	$(MAKE) views compare-views BUILD=$(NARROW_BUILD) REVISION=narrow || status=1; \
-	$(SIGNOFF) run signoff/gsic.toml -j 7 --out build/signoff/full & base=$$!; \
-	$(SIGNOFF) run signoff/gsic_narrow.toml -j 7 --out build/signoff/narrow & narrow=$$!; \
-	wait $$base || status=1; \
-	wait $$narrow || status=1; \
+	$(SIGNOFF) run signoff/gsic_narrow.toml -j $(SIGNOFF_THREADS) --out build/signoff/narrow || status=1; \
 	exit $$status
 
 # the README's layout picture, scaled down from the final stage's

@@ -5,6 +5,9 @@ read_stage 6_cts
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal met1-met4 -clock met3-met4
+# Clock wires are estimated as met4 here, as they were in flow/cts.tcl before it moved to met3.
+# Every run since has repaired on this setting, and flow/grt_repair.tcl repairs again on
+# global-route parasitics, so the setting is kept.
 set_wire_rc -clock -layer met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -1,4 +1,4 @@
-# Detailed route with antenna repair, for flow/drt.tcl and flow/eco_route.tcl.
+# Detailed route with antenna repair, for flow/drt.tcl.
 # Detours of the detailed router can break antenna rules that global routing met, so diodes
 # are added on the routed nets and the router runs again, once at most. Run 13 left 114
 # nets after two rounds without margin, 109 of them SRAM data, address and select inputs whose

@@ -49,20 +49,28 @@ module gsic #(
 
   // resets
   logic core_rst_n;
+  logic core_rst_cross_n;
+  logic core_in_reset;
   logic cfg_rst_n;
+  logic cfg_rst_cross_n;
+  logic cfg_in_reset;
 
   gsic_reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_n),
+    .rst_cross_n (core_rst_cross_n),
+    .in_reset    (core_in_reset)
   );
 
   gsic_reset_sync u_cfg_reset (
-    .clk        (clk_cfg),
-    .rst_n      (rst_cfg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (cfg_rst_n)
+    .clk         (clk_cfg),
+    .rst_n       (rst_cfg_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (cfg_rst_n),
+    .rst_cross_n (cfg_rst_cross_n),
+    .in_reset    (cfg_in_reset)
   );
 
   // despread input and header
@@ -119,6 +127,7 @@ module gsic #(
   gsic_ds_in u_ds_in (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .rst_cross_n      (core_rst_cross_n),
     .scan_en          (scan_en),
     .ds_tdata         (ds_tdata),
     .ds_tvalid        (ds_tvalid),
@@ -211,6 +220,7 @@ module gsic #(
   gsic_order u_order (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .rst_cross_n     (core_rst_cross_n),
     .scan_en         (scan_en),
     .hdr_start       (hdr_start),
     .hdr_set         (hdr_set),
@@ -397,6 +407,7 @@ module gsic #(
   ) u_sched (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .rst_cross_n      (core_rst_cross_n),
     .scan_en          (scan_en),
     .avail_ptr        (avail_ptr),
     .slot_valid       (slot_valid),
@@ -478,6 +489,7 @@ module gsic #(
   gsic_regs u_regs (
     .clk              (clk_cfg),
     .rst_n            (cfg_rst_n),
+    .rst_cross_n      (cfg_rst_cross_n),
     .scan_en          (scan_en),
     .cfg_awaddr       (cfg_awaddr),
     .cfg_awvalid      (cfg_awvalid),
@@ -502,7 +514,7 @@ module gsic #(
     .applied          (applied),
     .status           (status),
     .status_clear     (status_clear),
-    .core_in_reset    (!core_rst_n),
+    .core_in_reset    (core_in_reset),
     .turnaround_max   (turnaround_max),
     .turnaround_clear (turnaround_clear),
     .slots_count      (slots_count)
@@ -513,6 +525,6 @@ module gsic #(
 
   logic unused_bits;
 
-  assign unused_bits = ^{scan_in, slot_retired};
+  assign unused_bits = ^{scan_in, slot_retired, cfg_in_reset};
 
 endmodule

@@ -205,6 +205,11 @@ module gsic_corr_buf #(
         end
       end
     end
+
+    // a start beat not yet taken would start the next slot in SEEK
+    if (state == DATA && state_next == SEEK && first_beat_next && head_valid) begin
+      pop = 1'b1;
+    end
   end
 
   // bank window, checked before any rewind and against the free pointer of the cycle before, both on the safe side

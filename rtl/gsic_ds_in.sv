@@ -1,6 +1,7 @@
 module gsic_ds_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_cross_n,
   input  logic        scan_en,
 
   input  logic [31:0] ds_tdata,
@@ -407,12 +408,17 @@ module gsic_ds_in (
   end
 
   // sticky status, read from clk_cfg
+  // The events come from flops that the reset clears at once, so they pass one more register
+  // before the status flops, which take the reset on a clock edge only.
+  logic [2:0] events;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_cross_n) begin
+      events <= 3'd0;
       status <= 3'd0;
     end else begin
-      status <= {mismatch && slot_complete, cr_event, pair_error || header_error || data_error || start_missing}
-              | (status & ~status_clear);
+      events <= {mismatch && slot_complete, cr_event, pair_error || header_error || data_error || start_missing};
+      status <= events | (status & ~status_clear);
     end
   end
 

@@ -1,6 +1,7 @@
 module gsic_order (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_cross_n,
   input  logic         scan_en,
 
   input  logic         hdr_start,
@@ -36,17 +37,18 @@ module gsic_order (
 
   assign take_config = !copied || (cfg_req && !cfg_ack);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // applied_bits and cfg_ack are read from clk_cfg, so they and copied, which feeds them, take
+  // the reset on a clock edge only
+  always_ff @(posedge clk) begin
+    if (!rst_cross_n) begin
       copied <= 1'b0;
     end else begin
       copied <= 1'b1;
     end
   end
 
-  // these flops are read from clk_cfg, so they take the reset synchronously
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_cross_n) begin
       applied_bits <= {APPLIED_RESET[8:4], APPLIED_RESET[1:0]};
       cfg_ack      <= 1'b0;
     end else begin
@@ -119,9 +121,10 @@ module gsic_order (
         end else if (hdr_start && (hdr_set == s[0])) begin
           owned[s] <= 1'b1;
         end
-        if (set_release[s]) begin
+        // a set released or claimed while the ranking runs is ready only after its own ranking
+        if (set_release[s] || (hdr_start && (hdr_set == s[0]))) begin
           ready[s] <= 1'b0;
-        end else if (finish && (fill_set == s[0])) begin
+        end else if (finish && (fill_set == s[0]) && owned[s]) begin
           ready[s] <= 1'b1;
         end
       end

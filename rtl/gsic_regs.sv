@@ -1,6 +1,7 @@
 module gsic_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_cross_n,
   input  logic        scan_en,
 
   input  logic [5:0]  cfg_awaddr,
@@ -81,17 +82,23 @@ module gsic_regs (
   end
 
   // configuration registers
+  // The flops that feed clk_core logic, and the registers they copy, take the reset on a clock
+  // edge only. Writes reach them through one more register, because cfg_awready falls with the
+  // asynchronous reset and could leave a request with a mix of old and new fields.
   logic [1:0] group_size;
   logic [3:0] shift;
   logic       cancel_en;
   logic       commit_pending;
   logic       commit_write;
+  logic       commit_staged;
+  logic [2:0] status_clear_staged;
+  logic       turnaround_clear_staged;
 
-  assign commit_pending = cfg_req || cfg_ack;
+  assign commit_pending = commit_staged || cfg_req || cfg_ack;
   assign commit_write = write_fire && write_addr == ADDR_CONTROL && cfg_wdata[0] && !commit_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_cross_n) begin
       group_size <= 2'd3;
       shift      <= 4'd0;
       cancel_en  <= 1'b1;
@@ -106,19 +113,30 @@ module gsic_regs (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_cross_n) begin
+      commit_staged           <= 1'b0;
+      status_clear_staged     <= 3'b000;
+      turnaround_clear_staged <= 1'b0;
+    end else begin
+      commit_staged           <= commit_write;
+      status_clear_staged     <= (write_fire && write_addr == ADDR_STATUS) ? cfg_wdata[2:0] : 3'b000;
+      turnaround_clear_staged <= write_fire && write_addr == ADDR_TURNAROUND;
+    end
+  end
+
   // committed set and request to the core
-  // these flops feed clk_core logic, so they take the reset on a clock edge only
   logic [1:0] committed_size;
   logic [3:0] committed_shift;
   logic       committed_cancel;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_cross_n) begin
       cfg_req          <= 1'b0;
       committed_size   <= 2'd3;
       committed_shift  <= 4'd0;
       committed_cancel <= 1'b1;
-    end else if (commit_write) begin
+    end else if (commit_staged) begin
       cfg_req          <= 1'b1;
       committed_size   <= group_size;
       committed_shift  <= shift;
@@ -131,12 +149,12 @@ module gsic_regs (
   assign cfg_committed = {committed_cancel, committed_shift, 2'b00, committed_size};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_cross_n) begin
       status_clear     <= 3'b000;
       turnaround_clear <= 1'b0;
     end else begin
-      status_clear     <= (write_fire && write_addr == ADDR_STATUS) ? cfg_wdata[2:0] : 3'b000;
-      turnaround_clear <= write_fire && write_addr == ADDR_TURNAROUND;
+      status_clear     <= status_clear_staged;
+      turnaround_clear <= turnaround_clear_staged;
     end
   end
 

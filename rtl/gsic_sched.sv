@@ -3,6 +3,7 @@ module gsic_sched #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_cross_n,
   input  logic                 scan_en,
 
   input  logic [6:0]           avail_ptr,
@@ -882,7 +883,6 @@ module gsic_sched #(
       fmt_valid <= 1'b0;
       set_release <= '0;
       slot_retired <= 1'b0;
-      slots_count <= '0;
     end else begin
       if (solve_fire) begin
         solve_pointer <= solve_pointer + 3'd1;
@@ -913,9 +913,6 @@ module gsic_sched #(
       fmt_valid <= x_valid;
       set_release <= retire_release | empty_release;
       slot_retired <= retire_complete;
-      if (retire_complete) begin
-        slots_count <= slots_count + 16'd1;
-      end
 
       assert (!(x_valid && !solve_busy));
       assert (!(f_done && factor_done));
@@ -948,7 +945,6 @@ module gsic_sched #(
     if (!rst_n) begin
       head_age <= '0;
       solve_age <= '0;
-      turnaround_max <= '0;
     end else begin
       // the detection factored is always the head, and its factorization
       // starts before its solve, so the age is reloaded before it is used
@@ -963,11 +959,34 @@ module gsic_sched #(
       end else if (solve_age != 8'hff) begin
         solve_age <= solve_age + 8'd1;
       end
+    end
+  end
+
+  // counters read from clk_cfg
+  // Their inputs come from flops that the reset clears at once, so they pass one more register
+  // before the counters, which take the reset on a clock edge only.
+  logic       retired;
+  logic       solved;
+  logic [7:0] solved_age;
+
+  always_ff @(posedge clk) begin
+    solved_age <= solve_age;
+    if (!rst_cross_n) begin
+      retired <= 1'b0;
+      solved <= 1'b0;
+      slots_count <= '0;
+      turnaround_max <= '0;
+    end else begin
+      retired <= retire_complete;
+      solved <= solve_done;
+      if (retired) begin
+        slots_count <= slots_count + 16'd1;
+      end
 
       if (turnaround_clear) begin
-        turnaround_max <= solve_done ? solve_age : 8'd0;
-      end else if (solve_done && solve_age > turnaround_max) begin
-        turnaround_max <= solve_age;
+        turnaround_max <= solved ? solved_age : 8'd0;
+      end else if (solved && solved_age > turnaround_max) begin
+        turnaround_max <= solved_age;
       end
     end
   end

@@ -116,7 +116,7 @@ read_constraints $::env(PROJECT_ROOT)/constraints/gsic_func.sdc
 set_propagated_clock [all_clocks]
 set source ""
 if {$estimate} {
-  # Clock nets are estimated on met4 as in flow/cts.tcl, because the tree is routed on met3 and met4.
+  # clock nets are estimated on met4 as in flow/repair.tcl, not on met3 as in flow/cts.tcl
   source $platform/setRC.tcl
   set_wire_rc -clock -layer met4
   estimate_parasitics -placement

@@ -19,14 +19,14 @@ proc buffer_ports {args} {}
 # is therefore routability driven here: that gap then held 2,090 cells with 244 such nets, and
 # global routing had no overflow with clocks on met3 and met4 (run 22n, 2.4% more wire).
 # In routability mode the placer raises its own target density whenever its inflated cells
-# do not fit: in run 25n (canonical netlist, timing driven) it went from 0.575 to 0.659, and the
+# do not fit: in run 25p (canonical netlist, timing driven) it went from 0.575 to 0.659, and the
 # timing-driven repair then to 0.699 (GPL-0079, GPL-0110), since its congestion estimate never
-# fell below 1.23 (GPL-0047). The channel's west half was then filled to 60 to 77% at placement
-# and 77 to 99% after the repairs (40 um tiles), its middle under RES1 to 20 to 45%, and the
+# fell below 1.23 (GPL-0047). In run 25n the channel's west half was filled to 60 to 77% at
+# placement and 77 to 99% after the repairs (40 um tiles), its middle under RES1 to 20 to 45%, and the
 # detailed route stalled under CORR2's west end (run 25n: 10,164 of 13,219 markers after pass 8
 # in x 0 to 400 um, y 800 to 1,000 um); run 23n's route spent its tail at CORR3's east end.
 # The target may therefore rise to 0.62 at most, the base's ratio of target to utilization
-# (0.50 against 45.5%, 1.10) applied to the 57.2% that the placer counts here (GPL-0019).
+# (0.50 against 45.5%, 1.10) applied to the 57.2% that the placer counted in run 25p (GPL-0019).
 # The west and east pins, held at the base's positions, end 20 um below the outer upper macros
 # (CORR2 and CORR3), where the base leaves 104 um, and the nets of those pins, of the macros' side
 # pins and of the strips beside them meet there. A partial placement blockage keeps the global

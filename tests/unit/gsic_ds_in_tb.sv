@@ -53,6 +53,7 @@ module gsic_ds_in_tb;
   gsic_ds_in dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_cross_n      (rst_n),
     .scan_en          (1'b0),
     .ds_tdata         (ds_tdata),
     .ds_tvalid        (ds_tvalid),

@@ -82,6 +82,7 @@ module gsic_inputs_tb;
   gsic_ds_in u_ds_in (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_cross_n      (rst_n),
     .scan_en          (1'b0),
     .ds_tdata         (ds_tdata),
     .ds_tvalid        (ds_tvalid),
@@ -157,6 +158,7 @@ module gsic_inputs_tb;
   gsic_order u_order (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_cross_n     (rst_n),
     .scan_en         (1'b0),
     .hdr_start       (hdr_start),
     .hdr_set         (hdr_set),

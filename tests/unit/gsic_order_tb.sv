@@ -34,6 +34,7 @@ module gsic_order_tb;
   gsic_order dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_cross_n     (rst_n),
     .scan_en         (1'b0),
     .hdr_start       (hdr_start),
     .hdr_set         (hdr_set),

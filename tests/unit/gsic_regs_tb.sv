@@ -45,6 +45,7 @@ module gsic_regs_tb;
   gsic_regs dut (
     .clk              (clk_cfg),
     .rst_n            (rst_n),
+    .rst_cross_n      (rst_n),
     .scan_en          (1'b0),
     .cfg_awaddr       (cfg_awaddr),
     .cfg_awvalid      (cfg_awvalid),

@@ -72,7 +72,7 @@ module gsic_sched_tb;
   logic                slot_retired;
   logic [15:0]         slots_count;
 
-  gsic_sched #(.LANES(LANES)) dut (.*, .scan_en(1'b0));
+  gsic_sched #(.LANES(LANES)) dut (.*, .rst_cross_n(rst_n), .scan_en(1'b0));
 
   // run data
   string       folder;
