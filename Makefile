@@ -220,6 +220,7 @@ ci-flow:
 	$(MAKE) test-sram-views
 	$(MAKE) stitch THREADS=8 GPL_TIMING_DRIVEN=0
 	$(MAKE) check-floorplan PLACED=$(BUILD)/4_stitch.odb
+	$(MAKE) crossings
 	$(SIGNOFF) run signoff/gsic.toml --early $(BUILD)/4_stitch.odb --out build/signoff/ci_early
 	$(MAKE) floorplan BUILD=$(NARROW_BUILD) REVISION=narrow THREADS=8
 	$(MAKE) compare-pins BASE_ODB=$(BUILD)/2_floorplan.odb NARROW_ODB=$(NARROW_BUILD)/2_floorplan.odb \
@@ -235,6 +236,16 @@ test-sram-views:
 XPROP_NETLIST ?= $(BUILD)/1_synth.v
 xprop: $(XPROP_NETLIST)
 	NETLIST=$(abspath $(XPROP_NETLIST)) scripts/xprop.sh
+
+# flops that the other clock reads and how the reset reaches them, on the synthesized netlist by default
+CROSSINGS_NETLIST ?= $(BUILD)/1_synth.v
+CROSSINGS_TABLE ?= $(BUILD)/reports/crossings.rst
+crossings: $(CROSSINGS_NETLIST) $(BUILD)/sram/.done
+	@mkdir -p $(BUILD)/logs $(dir $(CROSSINGS_TABLE))
+	NETLIST=$(abspath $(CROSSINGS_NETLIST)) CROSSINGS_TABLE=$(abspath $(CROSSINGS_TABLE)) \
+	  $(OPENROAD) -exit -no_init -threads 2 -log $(BUILD)/logs/crossings.log scripts/crossing_resets.tcl
+
+.PHONY: crossings
 
 # scan shift through every chain of a gate-level netlist
 NETLIST ?= $(BUILD)/9_final.v
@@ -267,6 +278,7 @@ narrow:
 checks:
 	status=0; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/9_final.odb || status=1; \
+	$(MAKE) crossings || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(BUILD)/9_final.v || status=1; \
 	$(MAKE) scan-sim NETLIST=$(BUILD)/9_final.v SCAN_SIM=$(BUILD)/scan_sim || status=1; \

@@ -153,6 +153,8 @@ set on any other beat is an early start of slot.
      - ``ds_tlast`` = 1
      - end of header
 
+Bits not named are ignored.
+
 .. list-table:: Symbol
    :header-rows: 1
 
@@ -194,13 +196,14 @@ Slot pairing and framing
 ------------------------
 
 The two inputs start each slot together. At the start of a slot each input
-stops at its start-of-slot beat (``tready`` low) until the other has reached its
-own. When both slot numbers are equal, both go on. When they differ, the input
+takes its start-of-slot beat and at most two more into its port registers, then
+stops (``tready`` low) until the other has reached its own start-of-slot beat.
+When both slot numbers are equal, both go on. When they differ, the input
 with the older number drops its slot up to its next start-of-slot beat, and the
 comparison is made again. Number a is older than b when (b - a) mod 256 lies in
-1 to 127, and a difference of 128 counts the ``cr_`` slot as older. A mismatch at
-the end of a complete slot sets ``SLOT_MISMATCH``. A mismatch after a reset or
-after a framing error is expected and sets nothing.
+1 to 127, and a difference of 128 counts the ``cr_`` slot as older. Only the
+first mismatch after a complete slot sets ``SLOT_MISMATCH``. A mismatch after a
+reset or after a framing error is expected and sets nothing.
 
 A framing error is a ``tlast`` on any beat other than the last of a header or a
 symbol, a missing ``tlast`` on that beat, a start-of-slot flag before the slot's
@@ -213,6 +216,10 @@ SLOTS once its last kept symbol has been detected by all groups, provided that a
 least one of its symbols was kept. An error in a header discards the whole
 slot. A start-of-slot flag that caused the error starts the next slot. Soft
 symbols of discarded symbols are never produced.
+
+When both inputs have framing errors in one slot, the slot ends where the
+earlier of them in the slot would end it, and the flag of an error in the part
+that this discards may or may not be set.
 
 A burst is a run of slots processed as one wavefront, so that the lag terms
 between the last symbol of a slot and the first of the next are cancelled. A
@@ -228,8 +235,9 @@ Soft-symbol output
 
 Soft symbols leave in detection order, a group at a time. ``so_tdest`` names the
 user and ``so_tuser`` is 1 on each user's first soft symbol of a slot. The order
-of a user's own symbols is kept. The order between users is free and follows
-the power ranking of each slot.
+of a user's own symbols is kept. Groups leave whole in detection order, and the
+order of the users inside a group is free. The soft symbols of one burst all
+leave before those of the next.
 
 Back-pressure
 -------------
@@ -251,10 +259,12 @@ No data is lost under back-pressure on any port.
 Registers
 ---------
 
-Addresses are byte addresses. Unmapped addresses read 0. Writes to unmapped and
-read-only addresses are ignored. Every response is OKAY. ``cfg_wstrb`` is ignored
-and every write is a full word. A write needs its address and data beats, which
-are accepted together.
+Addresses are byte addresses. The two low address bits are ignored. Unmapped
+addresses read 0. Writes to unmapped and read-only addresses are ignored. Every
+response is OKAY. ``cfg_wstrb`` is ignored and every write is a full word. A
+write needs its address and data beats, which are accepted together. A read
+returns the register as it stands in the clk_cfg cycle in which its address is
+accepted.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +348,8 @@ are accepted together.
      - 3, 0, 1
      - the configuration that the core gives the next accepted header (group size minus one, SHIFT, CANCEL_EN)
 
+Bits not listed read 0 and are ignored on writes.
+
 STATUS, TURNAROUND, SLOTS and APPLIED live in the core and are reset by the
 core reset. The others are reset by the register port reset.
 
@@ -345,11 +357,14 @@ Configuration handshake
 -----------------------
 
 Software writes GROUP_SIZE and OUTPUT, then sets COMMIT. The committed set is
-copied from the registers in the cycle in which the COMMIT write is accepted, and
-is changed by nothing else but the register port reset. The core copies the
+copied from the registers in the clk_cfg cycle after the COMMIT write is
+accepted, before a later write can change them, and is changed by nothing else
+but the register port reset. The core copies the
 committed set into its next-slot configuration (shown by APPLIED) and
 acknowledges by a four-phase handshake, after which COMMIT reads 0. Each header
-accepted after that takes the new configuration. After a core reset the core
+accepted after that takes the new configuration. A header is accepted when it is
+paired with the correlation input, which happens after its start-of-slot beat
+and before its fourth beat moves on ``ds_``. After a core reset the core
 copies the committed set once, without a request.
 
 Requests that meet
@@ -390,6 +405,13 @@ transfer while the logic behind it is in reset. After ``rst_core_n`` is released
 ``clk_core``, and the same holds for ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready`` at the first two rising edges of ``clk_cfg`` after ``rst_cfg_n``
 is released. No transfer therefore takes place at these edges.
+
+STATUS, TURNAROUND, SLOTS and APPLIED in the core, and the committed set on the
+register port, change on a reset assertion only at the second rising edge of
+their own clock after it, and so do GROUP_SIZE and OUTPUT, which the committed
+set copies. A read that meets a core reset therefore returns either the value
+from before the reset or the reset value. CORE_RESET reads 1 from that edge
+until the first rising edge of ``clk_core`` after the core leaves reset.
 
 .. list-table::
    :header-rows: 1

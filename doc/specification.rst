@@ -345,10 +345,15 @@ clk_cfg to clk_core are levels or last one clk_cfg cycle, and the core treats
 them as levels. Signals from clk_core to clk_cfg are levels.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer. Flops whose outputs cross to the other clock take the
-synchronized reset synchronously, so that a reset assertion changes them only
-on a clock edge and the crossing stays timed. The minimum reset length is two
-cycles of the domain's own clock. What a reset of one domain alone does is
+synchronizer. Flops whose outputs cross to the other clock, and the registers
+of their own clock that they copy, take a second reset synchronously. It is the
+synchronizer's first stage sampled once more, so it falls at the first clock
+edge after the reset pin and rises with the synchronizer's output. Their inputs
+from flops with an asynchronous reset pass one more register. A reset assertion
+therefore changes them only on a clock edge, with inputs that last changed at
+an earlier edge, and the crossing stays timed. CORE_RESET is read from a flop
+behind the second reset. The minimum reset length is two cycles of the
+domain's own clock. What a reset of one domain alone does is
 given in ``doc/interface.rst``.
 
 .. list-table::
@@ -390,7 +395,7 @@ Each clock has its own tree, built by ``flow/clock_tree.tcl`` from its
 registers up. The root is a clkinv_16 in the first row at the clock pin, so
 that the port drives almost no wire, and it drives clkinv_16 top cells, each
 cut at 350 fF and drawn 45% of the way from its group towards the root. Below
-the top, four levels are cut by estimated load (80, 250, 300 and 300 fF from
+the top, four levels are cut by estimated load (80, 250, 200 and 200 fF from
 the registers up, counting 0.2 fF for each micron of spanning tree), each
 group halved along its longer side, and no cell stands on a macro. The two
 lower levels are inverters (clkinv_8 leaves, clkinv_16 above them) and the two

@@ -13,6 +13,9 @@ module gsic_tb;
   localparam int ERRORS_SHOWN = 40;
   localparam int NONE = -1;
 
+  // beats of a slot that an input may take into its port registers while it waits at the start beat
+  localparam int PORT_BEATS = 3;
+
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CONTROL = 6'h04;
   localparam logic [5:0] ADDR_GROUP_SIZE = 6'h08;
@@ -124,7 +127,11 @@ module gsic_tb;
 
   // run settings
 
+  string test_list = "workload";
   string test_name = "workload";
+  string tests [$];
+  longint unsigned test_start = 0;
+  int test_errors = 0;
   string case_name = "workload";
   string variant = "slots";
   int unsigned seed = 1;
@@ -209,6 +216,25 @@ module gsic_tb;
   int received = 0;
   longint unsigned symbol_done [MAX_SYMBOLS];
 
+  // start beats, and the start beat of the other input that settles each
+  bit pairing_watched = 0;
+  int ds_starts [MAX_SLOTS];
+  int cr_starts [MAX_SLOTS];
+  int ds_partner [MAX_SLOTS];
+  int cr_partner [MAX_SLOTS];
+  bit ds_early [MAX_SLOTS];
+  bit cr_early [MAX_SLOTS];
+  int ds_start_count = 0;
+  int cr_start_count = 0;
+
+  // a despread header cut short, and the correlation input at that moment
+  int cut_beat = NONE;
+  int cut_partner = NONE;
+  bit cut_seen = 0;
+  bit cut_stalled = 0;
+  int cut_cr_taken = 0;
+  bit cut_cr_ready = 0;
+
   // AXI4-Lite master state
 
   bit write_busy = 0;
@@ -234,10 +260,10 @@ module gsic_tb;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= ERRORS_SHOWN) begin
+    if (errors - test_errors <= ERRORS_SHOWN) begin
       $display("ERROR %s t=%0.2f ns cycle %0d: %s", test_name, $realtime, cycle, text);
     end
-    if (errors == ERRORS_SHOWN) begin
+    if (errors - test_errors == ERRORS_SHOWN) begin
       $display("ERROR %s: further errors are counted but not shown", test_name);
     end
   endfunction
@@ -501,6 +527,89 @@ module gsic_tb;
     return found;
   endfunction
 
+  // start beats paired by the comparison rule, and the first header that ends early
+  function automatic void plan_pairing();
+    int ds_at = 0;
+    int cr_at = 0;
+    logic [7:0] distance;
+
+    ds_start_count = 0;
+    cr_start_count = 0;
+    for (int beat = 0; beat < ds_count; beat++) begin
+      if (ds_mem[beat][33] && ds_start_count < MAX_SLOTS) begin
+        ds_starts[ds_start_count++] = beat;
+      end
+    end
+    for (int beat = 0; beat < cr_count; beat++) begin
+      if (cr_mem[beat][65] && cr_start_count < MAX_SLOTS) begin
+        cr_starts[cr_start_count++] = beat;
+      end
+    end
+    for (int index = 0; index < MAX_SLOTS; index++) begin
+      ds_partner[index] = NONE;
+      cr_partner[index] = NONE;
+      ds_early[index] = 0;
+      cr_early[index] = 0;
+    end
+    while (ds_at < ds_start_count && cr_at < cr_start_count) begin
+      ds_partner[ds_at] = cr_starts[cr_at];
+      cr_partner[cr_at] = ds_starts[ds_at];
+      distance = cr_mem[cr_starts[cr_at]][73:66] - ds_mem[ds_starts[ds_at]][41:34];
+      if (distance == 0) begin
+        ds_at++;
+        cr_at++;
+      end else if (distance <= 127) begin
+        ds_at++;
+      end else begin
+        cr_at++;
+      end
+    end
+
+    cut_beat = NONE;
+    cut_partner = NONE;
+    cut_seen = 0;
+    cut_stalled = 0;
+    for (int index = 0; index < ds_start_count && cut_beat == NONE; index++) begin
+      for (int beat = ds_starts[index]; beat < ds_starts[index] + 16 && beat < ds_count; beat++) begin
+        if (ds_mem[beat][32]) begin
+          cut_beat = beat;
+          cut_partner = ds_partner[index];
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // neither input gets past its port registers into a slot before the other has taken its start beat
+  function automatic void check_pairing();
+    int ds_taken = ds_index + int'(ds_fire);
+    int cr_taken = cr_index + int'(cr_fire);
+
+    for (int index = 0; index < ds_start_count; index++) begin
+      if (!ds_early[index] && ds_partner[index] != NONE && cr_taken <= ds_partner[index]
+          && ds_taken - ds_starts[index] > PORT_BEATS) begin
+        ds_early[index] = 1;
+        fail($sformatf("despread input took beat %0d of slot %0d before the correlation input took its start beat %0d",
+                       ds_taken - ds_starts[index] - 1, ds_mem[ds_starts[index]][41:34], ds_partner[index]));
+      end
+    end
+    for (int index = 0; index < cr_start_count; index++) begin
+      if (!cr_early[index] && cr_partner[index] != NONE && ds_taken <= cr_partner[index]
+          && cr_taken - cr_starts[index] > PORT_BEATS) begin
+        cr_early[index] = 1;
+        fail($sformatf("correlation input took beat %0d of slot %0d before the despread input took its start beat %0d",
+                       cr_taken - cr_starts[index] - 1, cr_mem[cr_starts[index]][73:66], cr_partner[index]));
+      end
+    end
+
+    if (ds_fire && ds_index == cut_beat) begin
+      cut_seen = 1;
+      cut_cr_taken = cr_taken - cut_partner;
+      cut_cr_ready = cr_tready;
+      cut_stalled = cut_cr_taken >= 1 && cut_cr_taken <= PORT_BEATS && cr_tvalid && !cr_tready;
+    end
+  endfunction
+
   // the source skips ahead by one slot, at the same place inside it
   function automatic int skipped_index(bit correlation, int index);
     int entry;
@@ -587,6 +696,9 @@ module gsic_tb;
 
       if (so_tvalid && so_tready) begin
         score(so_tdest, so_tdata, so_tuser);
+      end
+      if (pairing_watched) begin
+        check_pairing();
       end
     end
   end
@@ -1115,7 +1227,11 @@ module gsic_tb;
   task automatic check_turnaround();
     logic [31:0] value;
     axi_read(ADDR_TURNAROUND, value);
-    $display("FIGURE group_turnaround_cycles %0d", value);
+    if (test_start == 0) begin
+      $display("FIGURE group_turnaround_cycles %0d", value);
+    end else begin
+      $display("%s: group turnaround %0d cycles", test_name, value);
+    end
     if (value == 0 || value > TURNAROUND_LIMIT) begin
       fail($sformatf("TURNAROUND reads %0d, expected 1 to %0d", value, TURNAROUND_LIMIT));
     end
@@ -1130,13 +1246,16 @@ module gsic_tb;
     end
   endtask
 
-  task automatic finish_run();
+  task automatic report_test();
     $display("%s: %0d cycles, %0d soft symbols checked, %0d received, %0d core resets, %0d register port resets, %0d offers at a core release, %0d errors",
-             test_name, cycle, matched, received, core_resets, cfg_resets, offered_after_release, errors);
+             test_name, cycle - test_start, matched, received, core_resets, cfg_resets, offered_after_release, errors - test_errors);
+  endtask
+
+  task automatic finish_run();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", test_list, errors);
     end
     $finish;
   endtask
@@ -1149,6 +1268,55 @@ module gsic_tb;
     $display("BENCH FAIL %s: watchdog", test_name);
     $finish;
   endtask
+
+  // the next test of a run starts from both resets with its own case
+  task automatic restart_bench();
+    ds_running = 0;
+    cr_running = 0;
+    @(posedge clk_core);
+    #(2.0 * hold_ns);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    repeat (2) begin
+      @(posedge clk_core);
+    end
+    #(2.0 * hold_ns);
+    ds_tvalid = 0;
+    cr_tvalid = 0;
+    ds_index = 0;
+    cr_index = 0;
+    ds_at_gate = NONE;
+    paced = 0;
+    ready_mode = 0;
+    response_delay_max = 0;
+    matched = 0;
+    received = 0;
+    core_resets = 0;
+    cfg_resets = 0;
+    offered_after_release = 0;
+    test_start = cycle;
+    test_errors = errors;
+  endtask
+
+  function automatic bit select_case();
+    variant = "slots";
+    case (test_name)
+      "workload", "paced": case_name = "workload";
+      "config", "backpressure": case_name = "config";
+      "core_reset", "cfg_reset": case_name = "reset";
+      "both_resets": begin
+        case_name = "reset";
+        variant = "default";
+      end
+      "malformed": case_name = "malformed";
+      "slot_numbers": case_name = "slot_numbers";
+      "registers": case_name = "registers";
+      "empty_slot": case_name = "empty_slot";
+      "stalled_start": case_name = "stalled_start";
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
 
   // tests
 
@@ -1366,6 +1534,34 @@ module gsic_tb;
     check_end(1);
   endtask
 
+  // framing faults
+  // The malformed case is left out of the pairing check, because its missing and early start flags move the start beats.
+  task automatic test_framing();
+    bit watched = test_name != "malformed";
+    bit with_cut = test_name == "stalled_start";
+    if (watched) begin
+      plan_pairing();
+      pairing_watched = 1;
+    end
+    if (with_cut && cut_beat == NONE) begin
+      fail("the case has no despread header that ends early");
+    end
+    test_stream(!with_cut, test_name == "empty_slot");
+    pairing_watched = 0;
+    if (!with_cut) begin
+      return;
+    end
+    if (!cut_seen) begin
+      fail($sformatf("despread beat %0d, which ends a header early, was never taken", cut_beat));
+    end else if (!cut_stalled) begin
+      fail($sformatf("the header ended early with %0d beats of the correlation slot taken and cr_tready %b, not with the correlation input held at its start beat",
+                     cut_cr_taken, cut_cr_ready));
+    end else begin
+      $display("%s: header ended early at despread beat %0d with the correlation input held at its start beat (%0d beats taken)",
+               test_name, cut_beat, cut_cr_taken);
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] expected [16];
     logic [31:0] value;
@@ -1525,7 +1721,7 @@ module gsic_tb;
     cfg_arvalid = 0;
     cfg_rready = 0;
 
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ 32'h5;
@@ -1534,25 +1730,23 @@ module gsic_tb;
     core_reset_ns = $ceil(20.0 * period_ns) / 10.0;
     cfg_reset_ns = $ceil(40.0 * period_ns) / 10.0;
 
-    case (test_name)
-      "workload", "paced": case_name = "workload";
-      "config", "backpressure": case_name = "config";
-      "core_reset", "cfg_reset": case_name = "reset";
-      "both_resets": begin
-        case_name = "reset";
-        variant = "default";
+    // a run may name several tests, separated by commas, which follow each other
+    begin
+      int from = 0;
+      for (int index = 0; index <= test_list.len(); index++) begin
+        if (index == test_list.len() || test_list[index] == ",") begin
+          tests.push_back(test_list.substr(from, index - 1));
+          from = index + 1;
+        end
       end
-      "malformed": case_name = "malformed";
-      "slot_numbers": case_name = "slot_numbers";
-      "registers": case_name = "registers";
-      default: begin
+    end
+    foreach (tests[position]) begin
+      test_name = tests[position];
+      if (!select_case()) begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
-    endcase
-    load_case();
-    clear_expectations();
-    budget_cycles = test_name == "workload" || test_name == "paced" ? 400000 : 250000;
+    end
 
     fork
       run_clocks();
@@ -1562,6 +1756,22 @@ module gsic_tb;
       watchdog();
     join_none
 
+    foreach (tests[position]) begin
+      test_name = tests[position];
+      void'(select_case());
+      if (position > 0) begin
+        restart_bench();
+      end
+      load_case();
+      clear_expectations();
+      budget_cycles = cycle + (test_name == "workload" || test_name == "paced" ? 400000 : 250000);
+      run_test();
+      report_test();
+    end
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": begin
         test_stream(0, 0);
@@ -1579,12 +1789,11 @@ module gsic_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
-      "malformed": test_stream(1, 0);
+      "malformed", "empty_slot", "stalled_start": test_framing();
       "slot_numbers": test_slot_numbers();
       "registers": test_registers();
       default: ;
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
