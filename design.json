@@ -71,7 +71,7 @@
       "+test=cfg_reset +seed=3 +verilator+rand+reset+2",
       "+test=both_resets +seed=4 +verilator+rand+reset+2",
       "+test=both_resets +seed=5 +verilator+rand+reset+2",
-      "+test=malformed,empty_slot,stalled_start",
+      "+test=malformed,empty_slot,stalled_start,correlation_ahead",
       "+test=slot_numbers +seed=6",
       "+test=registers +seed=7 +verilator+rand+reset+2"
     ]

@@ -177,9 +177,9 @@ the synchronizers are bypassed, so both resets are controlled from their pins.
 Scan
 ----
 
-The block has eight scan chains of 1,368 flops each, from ``scan_in[i]`` to
+The block has eight scan chains of 1,370 or 1,371 flops each, from ``scan_in[i]`` to
 ``scan_out[i]``, shifted on both clock ports with ``test_mode`` and ``scan_en``
-at 1. Chain 5 holds the 42 flops of ``clk_cfg`` ahead of its ``clk_core`` flops,
+at 1. Chain 5 holds the 48 flops of ``clk_cfg`` ahead of its ``clk_core`` flops,
 with a lock-up latch (``scan_lockup_*``) between the two, so the top may skew
 the two clock ports in shift by up to half a period. ``scan_out`` is low in
 functional mode. The two revisions have the same chains in the same order.

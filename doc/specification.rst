@@ -378,7 +378,7 @@ Scan chains
 The core is cut into eight stripes of equal flop count from west to east.
 Chain k (``scan_in[k]`` to ``scan_out[k]``) runs north through the west half
 of stripe k and back south through its east half, in 20 um bands, so that both
-of its ends lie near the scan pins on the south edge. The 42 clk_cfg flops
+of its ends lie near the scan pins on the south edge. The 48 clk_cfg flops
 lie under RES0 and open the chain of their stripe, followed by one lock-up
 latch (``sky130_fd_sc_hd__dlxtn_1``, enabled while clk_cfg is low) ahead of
 that chain's clk_core flops. No chain ends on the first stage of a reset

@@ -16,6 +16,9 @@ module gsic_tb;
   // beats of a slot that an input may take into its port registers while it waits at the start beat
   localparam int PORT_BEATS = 3;
 
+  // symbols that the correlation banks hold
+  localparam int BANK_SYMBOLS = 5;
+
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CONTROL = 6'h04;
   localparam logic [5:0] ADDR_GROUP_SIZE = 6'h08;
@@ -384,6 +387,7 @@ module gsic_tb;
     end
 
     // a held slot keeps its despread beats after the first until the correlation input has left the slot
+    // or filled its banks
     for (int entry = 0; entry < slot_count; entry++) begin
       if (slot_held(entry) && slot_in_ds(entry)) begin
         ds_end = ds_count;
@@ -395,6 +399,9 @@ module gsic_tb;
           if (slot_in_cr(other)) begin
             cr_end = slot_cr_start(other);
           end
+        end
+        if (slot_in_cr(entry) && slot_cr_start(entry) + 196 * BANK_SYMBOLS < cr_end) begin
+          cr_end = slot_cr_start(entry) + 196 * BANK_SYMBOLS;
         end
         for (int index = slot_ds_start(entry) + 1; index < ds_end && index < MAX_DS; index++) begin
           ds_release_at[index] = cr_end;
@@ -1313,6 +1320,7 @@ module gsic_tb;
       "registers": case_name = "registers";
       "empty_slot": case_name = "empty_slot";
       "stalled_start": case_name = "stalled_start";
+      "correlation_ahead": case_name = "correlation_ahead";
       default: return 0;
     endcase
     return 1;
@@ -1567,6 +1575,7 @@ module gsic_tb;
     logic [31:0] value;
     logic [31:0] cleared;
     logic [31:0] pending_set = slot_config(0);
+    int gate = slot_count - 1;
     longint unsigned read_cycle;
     longint unsigned write_cycle;
     bit same_cycle = 0;
@@ -1645,12 +1654,23 @@ module gsic_tb;
     expect_register(ADDR_CONTROL, 32'h1);
     expect_register(ADDR_GROUP_SIZE, {30'd0, CONFIG_PENDING[1:0]});
     expect_register(ADDR_OUTPUT, output_word(CONFIG_PENDING));
+    gate_closed[gate] = 1;
     start_sources();
     core_phase();
     rst_core_n = 1;
     wait_commit_done();
     expect_register(ADDR_APPLIED, pending_set, APPLIED_MASK);
     expect_register(ADDR_STATUS, 32'h0, 32'h100);
+
+    // a CONTROL write with COMMIT clear, before the last header
+    phase = "control write of 0";
+    wait (ds_at_gate == gate);
+    write_config(CONFIG_OTHER);
+    axi_write(ADDR_CONTROL, 32'h0);
+    expect_register(ADDR_CONTROL, 32'h0);
+    expect_register(ADDR_APPLIED, pending_set, APPLIED_MASK);
+    gate_closed[gate] = 0;
+    ds_at_gate = NONE;
 
     // traffic with the set that the pending request took
     phase = "traffic";
@@ -1789,7 +1809,7 @@ module gsic_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
-      "malformed", "empty_slot", "stalled_start": test_framing();
+      "malformed", "empty_slot", "stalled_start", "correlation_ahead": test_framing();
       "slot_numbers": test_slot_numbers();
       "registers": test_registers();
       default: ;

@@ -527,6 +527,21 @@ def stalled_start():
     write_case("stalled_start", [before, cut, again, after], {"slots": None})
 
 
+def correlation_ahead():
+    # A held slot of eight symbols leaves the correlation input stalled inside the slot with its banks full when
+    # the despread input cuts the slot, once in the third symbol and once in the header.
+    faults = [("ds_tlast_early", 2), ("ds_header_tlast", 0)]
+    counts = [count for _ in faults for count in (4, 8, 4)]
+    slots = build_slots(24, counts, [100 + index for index in range(len(counts))], [(4, 6, 1)] * len(counts),
+                        spread_db=1.0)
+    for episode, (fault, at) in enumerate(faults):
+        lead, bad, after = slots[3 * episode:3 * episode + 3]
+        lead.gate = episode > 0
+        lead.final = after.final = True
+        bad.fault, bad.fault_symbol, bad.held = fault, at, True
+    write_case("correlation_ahead", slots, {"slots": None})
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     workload()
@@ -537,6 +552,7 @@ def main():
     registers()
     empty_slot()
     stalled_start()
+    correlation_ahead()
 
 
 if __name__ == "__main__":
