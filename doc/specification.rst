@@ -507,6 +507,6 @@ met4 only.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b7d45b, after the first full pass through the
-layout. A later change to it needs a reason from a report, a review or a
-failing test, given in its commit.
+The RTL was frozen at commit 8b7d45b, after the first full pass through the
+layout, and has changed since at commit fe1325f only. A change to it needs a
+reason from a report, a review or a failing test, given in its commit.
