@@ -221,6 +221,49 @@ route itself is like run 20's: its layers are 50.0, 45.9, 43.4 and 25.2% used
 repair finds so many more nets over the ratio than the earlier runs' was not
 found.
 
+Four more scratch runs of the stage (run 27t, three threads each, side by side
+on this run's ``6_repair.odb``) changed only the antenna repair's options. Even
+without a margin, 911 nets are over the ratio on the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``repair_antennas`` options
+     - Nets over the ratio at first
+     - Jumpers
+     - Diodes
+     - Nets over the ratio after (``check_antennas``)
+   * - five iterations, margin 30% (run 27)
+     - 1,363
+     - 373
+     - 5,879
+     - 5, mended by the repair after the clock rounds
+   * - one iteration, margin 30%
+     - 1,363
+     - 338
+     - 4,116
+     - 96
+   * - five iterations, margin 10%
+     - 1,032
+     - 267
+     - 2,957
+     - 0
+   * - five iterations, no margin
+     - 911
+     - 235
+     - 2,270
+     - 0
+   * - five iterations, margin 30%, diodes only
+     - 1,363
+     - 0
+     - 6,522
+     - 0
+   * - five iterations, margin 30%, jumpers only
+     - 1,363
+     - 339
+     - 0
+     - 740
+
 The first detailed route went from 95,958 markers after pass 0 to 65,826,
 63,566, 24,645, 11,755, 7,223, 5,282, 4,442, 3,455, 2,648, 1,561, 940, 676,
 579, 446 and 426 after passes 1 to 15, with passes of 10 to 20 minutes from
@@ -247,6 +290,9 @@ RTL have not been timed in a sign-off run and there is no verdict. The next
 layout needs a placement that keeps the cells at RES1's pin face less dense
 (a partial placement blockage or padding there, to be judged at global route
 and on the first route's tail) and an answer to the global route's diodes.
+Without a margin the repair needs 2,270 of them, and it is not known whether
+the detailed route's own antenna round would then find few nets, as in the
+earlier runs.
 
 Checks run beside the layout: ``make xprop`` on run 27's synthesized netlist
 (600 cycles after release, no unknown value, pass); ``make crossings`` on it

@@ -62,5 +62,5 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 26s,26_stubborn_corner_and_narrow_density.rst,flat,ECO round 1,,,2264.12 x 1509.60,,,,,,,"scratch sessions: two routes of the antenna step at 4 threads from run 26c's 8_eco_1_before_antennas.odb (30, clean; the other stopped after 27); three retries on run 26b's 8_eco_1.odb (67 and 55 at 4 threads, 36 at 8)","ECO round 1's antenna step (13 nets, 48 diodes) in scratch sessions: with met1 and met2 obstructed over the SRAMs' whole outlines 788 markers after pass 0 and 286 after pass 7 (242 of pass 4's 329 against the obstructions), stopped; without them 476 after pass 0 and none after pass 7 (30 minutes); retries in a session of their own on run 26b's round-1 database: with met1 and met2 obstructed over its two shorts one marker after 16 passes, a spacing to the obstruction itself; flow/eco_retry.tcl of 876b26f (met1 obstructed) three after 16 passes, two of them met2 shorts beside the spot; flow/eco_retry.tcl of 6319d8b (met1 and met2 obstructed) at 8 threads: three markers left within 5 um of the spot after 16 passes, 36 minutes"
 26n,26_stubborn_corner_and_narrow_density.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,0.00,0.00,0.10,0,728,"gpl 36, dpl 0.3, cts 2.4, repair 1.2, grt 5.6, clock rounds 2.8, repair 2.1 at 7 threads; first detailed route 204 (clean after pass 35), antenna round (170 nets, 412 diodes) stopped after 79 at 728 markers after pass 10","narrowed revision by make on commit d2c6e69 (routability target density capped at 0.62, half density in a corner under CORR2's west end and CORR3's east end) from the base's stitched database: no overflow, 6,161,665 um, 2 diodes at global route (179 in run 25n); clk_core 2.744 to 3.239 ns, clk_cfg 2.770 to 3.232 ns at global route; slack the global-route estimate after repair; route markers 113,866 after pass 0, 15,059 after pass 4, 3,140 after pass 8 (run 25n 13,219); first route clean after pass 35, 4,727,218 um (run 23n 4 h 53 min)"
 27,27_rtl_repairs_and_new_layout.rst,flat,detailed route,,,2264.12 x 1509.60,,0.00,0.00,0.10,0,426,"synthesis to power grid 1.7, gpl 31, stitch and dpl 0.7, cts 2.6, repair 0.9, grt 5.7, clock rounds 2.7, repair 1.7 at 12 threads; first detailed route stopped after 214 in pass 16","make signoff SIGNOFF_THREADS=12 from an empty folder on commit fe1325f (RTL mends): no overflow, 5,882 diodes and 377 jumpers at global route, clk_core 2.704 to 3.152 ns and clk_cfg 2.719 to 3.021 ns at global route; first route 95,958 markers after pass 0, 426 after pass 15, tail in one tile below RES1; stopped, no final database"
-27t,27_rtl_repairs_and_new_layout.rst,flat,global route and detailed route,,,2264.12 x 1509.60,,,,,,,two scratch global routes about 7 each at 3 threads; detailed route repeat 36 at 8 threads,"scratch on run 27's 6_repair.odb: antenna repair with one iteration (338 jumpers, 4,116 diodes, 96 nets left); check_antennas before the repair (net8485 met4 side-area ratio 3,486 against 2,956); run 27's detailed route at 8 threads in a copy of its folder on commit 9eac9d4: same markers after passes 0 and 1, stopped"
+27t,27_rtl_repairs_and_new_layout.rst,flat,global route and detailed route,,,2264.12 x 1509.60,,,,,,,six scratch global routes about 7 to 12 each at 3 threads (four side by side); detailed route repeat 36 at 8 threads,"scratch on run 27's 6_repair.odb: antenna repair with one iteration (4,116 diodes, 96 nets left), margin 10% (2,957 diodes), no margin (911 nets over the ratio, 2,270 diodes), diodes only (6,522), jumpers only (740 nets left); check_antennas before the repair (net8485 met4 side-area ratio 3,486 against 2,956); run 27's detailed route at 8 threads in a copy of its folder on commit 9eac9d4: same markers after passes 0 and 1, stopped"
 27ci,27_rtl_repairs_and_new_layout.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,13.3 (797 s) pinned to 3 cores,".ci/run on a clean clone of commit 9eac9d4 with an empty HOME beside run 27: pass (bench 16 of 16, lines 100% and branches 98.6%, mutants 30 of 30 and 17 of 20, crossings 48 flops pass)"
