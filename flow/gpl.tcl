@@ -36,11 +36,52 @@ foreach inst [$block getInsts] {
 # pins each; run 24p), so continuous integration, whose checks of the placed database (taps,
 # rows, utilization, scan chains and constraints) read no timing, places by wire length alone
 # with GPL_TIMING_DRIVEN=0. Every layout is placed timing driven.
+#
+# The residual banks' read ports face the channel, and the read multiplexers that they feed
+# (o22ai cells on buffered select nets of 19 to 33 pins) gathered against RES1's read face. In
+# run 27 the global route's guides covered met1 and met2 there more densely than anywhere else
+# in the core (the 5 densest of about 3,100 tiles of 25 um on both layers, at x 1,050 to
+# 1,200 um, y 1,000 to 1,075 um), and the detailed route's tail stayed in that place: of 676
+# markers after pass 12, 224 in one 50 um tile, and 426 after pass 15, no longer converging.
+# The cells there filled 40 to 57% of the area at placement, at the core's target of 0.50. A
+# partial placement blockage at 50% keeps the global placer thinner in a band 150 um deep along
+# each residual bank's read face, over the bank's width; such bands took the narrowed
+# revision's corners from 34 to 76% down to 13 to 44% (run 25p). The narrowed revision sets
+# ::face_bands to 0 and keeps its own corner bands. The legalizer does not accept cells inside
+# a partial blockage (DPL-0033), so the bands are taken out again after global placement.
+set face_depth 150
+set face_density 50
+set bands {}
+if {![info exists ::face_bands] || $::face_bands} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_res_buf* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set depth [ord::microns_to_dbu $face_depth]
+    if {[$box yMax] < $middle} {
+      set band [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    } else {
+      set band [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    }
+    $band setMaxDensity $face_density
+    lappend bands $band
+    set b [$band getBBox]
+    utl::report [format "gpl: face band %.1f %.1f %.1f %.1f um at %d%%" \
+      {*}[lmap v [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] {ord::dbu_to_microns $v}] $face_density]
+  }
+  if {[llength $bands] != 2} {
+    error "gpl: expected two residual banks, found [llength $bands]"
+  }
+}
 if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
   global_placement -density 0.5 -timing_driven
 } else {
   utl::report "gpl: placement without timing (GPL_TIMING_DRIVEN=0), for continuous integration only"
   global_placement -density 0.5
+}
+foreach band $bands {
+  odb::dbBlockage_destroy $band
 }
 
 # Synthesis leaves one tie cell of each kind for the whole block, so each load gets its own beside it.

@@ -80,4 +80,6 @@ proc global_placement {args} {
     odb::dbBlockage_destroy $corner
   }
 }
+# The base's bands along the residual banks' read faces are left out here (flow/gpl.tcl).
+set ::face_bands 0
 source $::env(PROJECT_ROOT)/flow/gpl.tcl
