@@ -261,6 +261,15 @@ measure:
 	ROUTED_ODB=$(abspath $(ROUTED)) $(OPENROAD) -exit -no_init -threads 2 -log $(BUILD)/logs/measure_targets.log \
 	  scripts/measure_targets.tcl
 
+# routing demand of a global route by tile, from the guides in its database (a measurement)
+GUIDE_ODB ?= $(BUILD)/7_grt.odb
+guide-coverage:
+	@mkdir -p $(BUILD)/logs
+	GUIDE_ODB=$(abspath $(GUIDE_ODB)) $(OPENROAD) -exit -no_init -threads 2 -log $(BUILD)/logs/guide_coverage.log \
+	  scripts/guide_coverage.tcl
+
+.PHONY: guide-coverage
+
 # pins of the narrowed revision against the base
 BASE_ODB ?= build/flow/9_final.odb
 NARROW_ODB ?= build/narrow/9_final.odb

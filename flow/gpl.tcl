@@ -44,13 +44,16 @@ foreach inst [$block getInsts] {
 # 1,200 um, y 1,000 to 1,075 um), and the detailed route's tail stayed in that place: of 676
 # markers after pass 12, 224 in one 50 um tile, and 426 after pass 15, no longer converging.
 # The cells there filled 40 to 57% of the area at placement, at the core's target of 0.50. A
-# partial placement blockage at 50% keeps the global placer thinner in a band 150 um deep along
-# each residual bank's read face, over the bank's width; such bands took the narrowed
-# revision's corners from 34 to 76% down to 13 to 44% (run 25p). The narrowed revision sets
-# ::face_bands to 0 and keeps its own corner bands. The legalizer does not accept cells inside
-# a partial blockage (DPL-0033), so the bands are taken out again after global placement.
+# partial placement blockage at 70% keeps the global placer thinner in a band 150 um deep along
+# each residual bank's read face, over the bank's width. Judged at global route on run 27's
+# synthesis (run 28p, make guide-coverage): below RES1 the densest met1 tile fell from 34.5 to
+# 25.1 guides and the densest 75 um square from 26.6 to 20.8, where squares elsewhere in run 27
+# reached 23.8 and routed. At 50% the figures were 23.5 and 20.5, but the global route had 2.1%
+# more wire than at 70% and setup read 1.2 ns worse before its repair. The narrowed revision
+# sets ::face_bands to 0 and keeps its own corner bands. The legalizer does not accept cells
+# inside a partial blockage (DPL-0033), so the bands are taken out again after global placement.
 set face_depth 150
-set face_density 50
+set face_density 70
 set bands {}
 if {![info exists ::face_bands] || $::face_bands} {
   foreach inst [$block getInsts] {
