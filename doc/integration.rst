@@ -110,7 +110,8 @@ The insertion delay from each clock pin to the block's registers is at most
 own tree against it. The measured figures are in the README. They are
 arrivals at the registers' and macros' clock pins with the functional SDC's
 buf_4 driving the clock port, on the routed wires at sign-off's maximum RC.
-On run 23's final database clk_cfg arrives at 2.967 to 3.110 ns (skew 0.143
+On run 23's final database, of the RTL before commit fe1325f (the current RTL
+has no final database yet), clk_cfg arrives at 2.967 to 3.110 ns (skew 0.143
 ns) and clk_core at 2.913 to 3.493 ns (skew 0.580 ns), within both targets;
 clk_core's latest pins are on the factor clock's far branches and under
 ``clk_core_level1_1722``, and 78 of its 10,914 pins lie within 50 ps of 3.5

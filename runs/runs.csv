@@ -64,3 +64,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 27,27_rtl_repairs_and_new_layout.rst,flat,detailed route,,,2264.12 x 1509.60,,0.00,0.00,0.10,0,426,"synthesis to power grid 1.7, gpl 31, stitch and dpl 0.7, cts 2.6, repair 0.9, grt 5.7, clock rounds 2.7, repair 1.7 at 12 threads; first detailed route stopped after 214 in pass 16","make signoff SIGNOFF_THREADS=12 from an empty folder on commit fe1325f (RTL mends): no overflow, 5,882 diodes and 377 jumpers at global route, clk_core 2.704 to 3.152 ns and clk_cfg 2.719 to 3.021 ns at global route; first route 95,958 markers after pass 0, 426 after pass 15, tail in one tile below RES1; stopped, no final database"
 27t,27_rtl_repairs_and_new_layout.rst,flat,global route and detailed route,,,2264.12 x 1509.60,,,,,,,six scratch global routes about 7 to 12 each at 3 threads (four side by side); detailed route repeat 36 at 8 threads,"scratch on run 27's 6_repair.odb: antenna repair with one iteration (4,116 diodes, 96 nets left), margin 10% (2,957 diodes), no margin (911 nets over the ratio, 2,270 diodes), diodes only (6,522), jumpers only (740 nets left); check_antennas before the repair (net8485 met4 side-area ratio 3,486 against 2,956); run 27's detailed route at 8 threads in a copy of its folder on commit 9eac9d4: same markers after passes 0 and 1, stopped"
 27ci,27_rtl_repairs_and_new_layout.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,13.3 (797 s) pinned to 3 cores,".ci/run on a clean clone of commit 9eac9d4 with an empty HOME beside run 27: pass (bench 16 of 16, lines 100% and branches 98.6%, mutants 30 of 30 and 17 of 20, crossings 48 flops pass)"
+28p,28_read_face_bands.rst,flat,global route,129301,,2264.12 x 1509.60,,0.00,0.00,0.10,0,,"two placements side by side from run 27's power grid: band at 50% at 8 threads (gpl about 40, stopped in its global route's repair), band at 70% at 6 threads (gpl 32, stitch to repair 4, grt 5.7, clock rounds 2.8, repair 2.3)","bands along the residual banks' read faces during global placement, judged by make guide-coverage: densest met1 tile below RES1 34.5 (run 27) to 23.5 (50%) and 25.1 (70%); wire length 5,773,995 / 6,001,882 / 5,876,488 um; setup before the global route's repair -2.09 / -2.90 / -1.66 ns; 70% kept (commit d45992a): no overflow, 6,680 diodes and 376 jumpers, clk_core 2.762 to 3.250 ns, clk_cfg 2.803 to 3.133 ns"
+28,28_read_face_bands.rst,flat,detailed route,129301,,2264.12 x 1509.60,,0.00,0.00,0.10,0,63,"first detailed route stopped after 259 in pass 27 at 12 threads","make route on commit d45992a from run 28p's global route (band at 70%): 96,600 markers after pass 0, 2,312 after pass 8, 387 after pass 12, 213 after pass 16, 63 after pass 26; RES1's read face clear from pass 12, tail at RES1's lower east corner by the gap to CORR3 (82 of 83 markers after pass 24); stopped, no database"
+28n,28_read_face_bands.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-0.65,-24.94,0.09,0,,"gpl, dpl, cts, repair and grt at 3 threads beside run 28 (64 to global route); detailed route stopped in pass 3","narrowed revision from run 28's stitched database on commit d45992a: no overflow (53.00%), 6,162 diodes at global route, clk_core 2.679 to 3.241 ns, clk_cfg 2.775 to 2.998 ns; setup -0.65 ns after the global route's repair; first route 121,566, 87,735 and 81,116 markers after passes 0 to 2"
+28ci,28_read_face_bands.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,14.5 each pinned to 3 cores,".ci/run on clean clones of commits 655ff2e (bands at 50%) and d45992a (bands at 70%) with an empty HOME beside the layout runs: pass both times (bench 16 of 16, 241.9 cycles a symbol, turnaround 67, lines 100% and branches 98.6%, mutants 30 of 30 and 17 of 20, crossings 48 flops pass)"
