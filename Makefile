@@ -171,7 +171,7 @@ $(BUILD)/7_grt.odb: $(BUILD)/7_grt.odb.inputs
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt.log $(GRT_FLOW)/grt.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_clock.log $(GRT_FLOW)/grt_clock.tcl
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(BUILD)/logs/grt_repair.log $(GRT_FLOW)/grt_repair.tcl
-$(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl))
+$(eval $(call stamp,8_route.odb,$(BUILD)/7_grt.odb $(FUNC_SDC) $(COMMON_TCL) flow/drt.tcl flow/route_antennas.tcl flow/eco_retry.tcl))
 $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 	$(call RUN_STAGE,drt)
 $(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/edit_procs.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/eco_retry.tcl flow/timing_check.tcl flow/extract.tcl))

@@ -1,5 +1,6 @@
-# A retry of an ECO round's route (flow/eco.tcl), in a session of its own, on the database that
-# flow/eco_route.tcl or the retry before left with a few router markers. The wires of every net
+# A retry of a route that left a few router markers, in a session of its own: of an ECO round's
+# route (flow/eco.tcl, on the database that flow/eco_route.tcl or the retry before left) or of a
+# route of the detailed route stage (flow/drt.tcl). The wires of every net
 # that the markers name are destroyed, each marker's spot gets a routing obstruction on its
 # layer and the routing layer above, 0.5 um round it, unless a signal pin lies there, and the
 # nets are routed again; the obstructions are taken out afterwards and the antenna check is

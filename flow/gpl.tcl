@@ -37,46 +37,90 @@ foreach inst [$block getInsts] {
 # rows, utilization, scan chains and constraints) read no timing, places by wire length alone
 # with GPL_TIMING_DRIVEN=0. Every layout is placed timing driven.
 #
-# The residual banks' read ports face the channel, and the read multiplexers that they feed
-# (o22ai cells on buffered select nets of 19 to 33 pins) gathered against RES1's read face. In
-# run 27 the global route's guides covered met1 and met2 there more densely than anywhere else
-# in the core (the 5 densest of about 3,100 tiles of 25 um on both layers, at x 1,050 to
-# 1,200 um, y 1,000 to 1,075 um), and the detailed route's tail stayed in that place: of 676
-# markers after pass 12, 224 in one 50 um tile, and 426 after pass 15, no longer converging.
-# The cells there filled 40 to 57% of the area at placement, at the core's target of 0.50. A
-# partial placement blockage at 70% keeps the global placer thinner in a band 150 um deep along
-# each residual bank's read face, over the bank's width. Judged at global route on run 27's
-# synthesis (run 28p, make guide-coverage): below RES1 the densest met1 tile fell from 34.5 to
-# 25.1 guides and the densest 75 um square from 26.6 to 20.8, where squares elsewhere in run 27
-# reached 23.8 and routed. At 50% the figures were 23.5 and 20.5, but the global route had 2.1%
-# more wire than at 70% and setup read 1.2 ns worse before its repair. The narrowed revision
-# sets ::face_bands to 0 and keeps its own corner bands. The legalizer does not accept cells
-# inside a partial blockage (DPL-0033), so the bands are taken out again after global placement.
+# The residual banks' read ports face the channel, and the lanes' first multiplier stage (the
+# radix-8 partial-product selection, o22ai and nand2 cells on buffered digit-select nets of 19
+# to 36 pins that cross each other) gathered against RES1's read face. In run 27 the global
+# route's guides covered met1 and met2 there more densely than anywhere else in the core (the 5
+# densest of about 3,100 tiles of 25 um on both layers, at x 1,050 to 1,200 um, y 1,000 to
+# 1,075 um), and the detailed route's tail stayed in that place: of 676 markers after pass 12,
+# 224 in one 50 um tile, and 426 after pass 15, no longer converging. The cells there filled 40
+# to 57% of the area at placement, at the core's target of 0.50. A partial placement blockage
+# at 70% keeps the global placer thinner in a band 150 um deep along each residual bank's read
+# face. Judged at global route on run 27's synthesis (run 28p, make guide-coverage): below RES1
+# the densest met1 tile fell from 34.5 to 25.1 guides and the densest 75 um square from 26.6 to
+# 20.8, where squares elsewhere in run 27 reached 23.8 and routed. At 50% the figures were 23.5
+# and 20.5, but the global route had 2.1% more wire than at 70% and setup read 1.2 ns worse
+# before its repair.
+# With the band over the bank's width alone, the same cells were pushed to its east end and
+# into the gap between RES1 and CORR3 (run 28), whose mouth also carries the strip's nets into
+# the channel: the global route's densest met2 tile lay there, and the detailed route's tail
+# moved there (82 of 83 markers after pass 24). The band therefore runs across the gaps' mouths
+# to the neighbouring macros, and the gaps between the macros of each row get the same partial
+# blockage over their height.
+# The narrowed revision sets ::face_bands to 0 and keeps its own corner bands. The legalizer
+# does not accept cells inside a partial blockage (DPL-0033), so the blockages are taken out
+# again after global placement.
 set face_depth 150
 set face_density 70
 set bands {}
 if {![info exists ::face_bands] || $::face_bands} {
+  set macros {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match *u_res_buf* [$inst getName]]} {
-      continue
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
     }
+  }
+  set depth [ord::microns_to_dbu $face_depth]
+  set banks 0
+  foreach inst $macros {
     set box [$inst getBBox]
-    set depth [ord::microns_to_dbu $face_depth]
-    if {[$box yMax] < $middle} {
-      set band [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
-    } else {
-      set band [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    set upper [expr {[$box yMin] > $middle}]
+    # the neighbours of each macro in its row, and the gap to the east of it
+    set west [$core xMin]
+    set east [$core xMax]
+    set east_box ""
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {$other eq $inst || ([$obox yMin] > $middle) != $upper} {
+        continue
+      }
+      if {[$obox xMax] <= [$box xMin]} {
+        set west [expr {max($west, [$obox xMax])}]
+      } elseif {[$obox xMin] >= [$box xMax] && [$obox xMin] < $east} {
+        set east [$obox xMin]
+        set east_box $obox
+      }
     }
+    if {$east_box ne ""} {
+      if {$upper} {
+        set gap [odb::dbBlockage_create $block [$box xMax] [expr {max([$box yMin], [$east_box yMin])}] \
+          $east [expr {max([$box yMax], [$east_box yMax])}]]
+      } else {
+        set gap [odb::dbBlockage_create $block [$box xMax] [expr {min([$box yMin], [$east_box yMin])}] \
+          $east [expr {min([$box yMax], [$east_box yMax])}]]
+      }
+      lappend bands $gap
+    }
+    if {[string match *u_res_buf* [$inst getName]]} {
+      incr banks
+      if {$upper} {
+        lappend bands [odb::dbBlockage_create $block $west [expr {[$box yMin] - $depth}] $east [$box yMin]]
+      } else {
+        lappend bands [odb::dbBlockage_create $block $west [$box yMax] $east [expr {[$box yMax] + $depth}]]
+      }
+    }
+  }
+  if {$banks != 2 || [llength $bands] != 6} {
+    error "gpl: expected two residual banks and four gaps, found $banks banks and [expr {[llength $bands] - $banks}] gaps"
+  }
+  foreach band $bands {
     $band setMaxDensity $face_density
-    lappend bands $band
     set b [$band getBBox]
-    utl::report [format "gpl: face band %.1f %.1f %.1f %.1f um at %d%%" \
+    utl::report [format "gpl: partial blockage %.1f %.1f %.1f %.1f um at %d%%" \
       {*}[lmap v [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] {ord::dbu_to_microns $v}] $face_density]
   }
-  if {[llength $bands] != 2} {
-    error "gpl: expected two residual banks, found [llength $bands]"
-  }
 }
+
 if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
   global_placement -density 0.5 -timing_driven
 } else {
