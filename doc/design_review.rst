@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L22 from the layout runs. No
+first RTL was being written, and rows L1 to L25 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -160,8 +160,8 @@ requirement was eased.
    * - L13
      - The detailed router's tail sets the base's run time: passes 9 to 19 took 79 of its 172 minutes for about 1,100 met1 markers.
      - medium
-     - Still open. In run 20 the route took 112 minutes at eight threads and its passes 8 to 12 ran on one to two threads; 62% of the markers after pass 8 lay within 30 um of the gaps between the SRAMs, at their mouths into the channel. Soft placement blockages at the mouths lengthened the wires by 5 to 7% and were rejected at global route (run 21).
-     - run 17, run 20
+     - In run 20 the route took 112 minutes at eight threads and its passes 8 to 12 ran on one to two threads; 62% of the markers after pass 8 lay within 30 um of the gaps between the SRAMs, at their mouths into the channel. Soft placement blockages at the mouths lengthened the wires by 5 to 7% and were rejected at global route (run 21). Partial blockages at 70% over the gaps and across their mouths along the residual banks' faces (row L23) lengthened the global route's wire by 2.5%, and the first route came to one marker after pass 16 with no 100 um tile holding more than 126 markers after pass 8 (run 29). Each route of the stage now stops after 24 passes, and up to 100 markers left go to the ECO's retry.
+     - run 17, run 20, run 29
    * - L14
      - The clock trees' upper buffers stand in the gaps between the SRAMs, where the strips' nets run, and clock nets may use met3 and met4 only: routed, a gated branch in the gap between RES0 and CORR1 drove 0.515 pF, and clk_core reached 4.099 ns (skew 1.032 ns) against 3.239 ns on placement parasitics. Tree cells whose sinks centre over a macro are pushed to its edge, far from driver and loads, and the balancing delay cells were sized on the estimates.
      - high
@@ -205,5 +205,20 @@ requirement was eased.
    * - L22
      - After ECO round 1's antenna step on the base (48 diodes, one of them 10 um from RES1's lower east corner), the route keeps one to three met1 and met2 shorts at that corner, inside the 0.62 um ring that the SRAMs' abstracts leave free of obstruction within their outline; run 25b's route kept one for 32 passes. Every later round's route would start from them.
      - high
-     - Open. The ECO's routes now give up after 16 passes. Retries in the router's own session, with the markers' nets' wires destroyed (run 26b) and with a routing obstruction over each marker as well (run 26c), left two and three shorts there; the router did not keep out of obstructions made after its first call. An obstruction of met1 and met2 over the SRAMs' whole outlines made 242 new spacing markers against the wires along their edges. At four threads the same antenna step routed clean after pass 7, and a retry in a session of its own with met1 and met2 obstructed left only a spacing to the obstruction itself, where met1 alone left two met2 shorts beside the spot; at eight threads the same retry left three markers within 5 um of it (run 26s); that retry, twice at most and obstructing the marker's layer and the one above, is the stage's now (``flow/eco_retry.tcl``), not yet run in it.
+     - Open. The ECO's routes now give up after 16 passes. Retries in the router's own session, with the markers' nets' wires destroyed (run 26b) and with a routing obstruction over each marker as well (run 26c), left two and three shorts there; the router did not keep out of obstructions made after its first call. An obstruction of met1 and met2 over the SRAMs' whole outlines made 242 new spacing markers against the wires along their edges. At four threads the same antenna step routed clean after pass 7, and a retry in a session of its own with met1 and met2 obstructed left only a spacing to the obstruction itself, where met1 alone left two met2 shorts beside the spot; at eight threads the same retry left three markers within 5 um of it (run 26s); that retry, twice at most and obstructing the marker's layer and the one above, is the stage's now (``flow/eco_retry.tcl``). Not seen in run 29: with the placement of commit 753a003 the ECO's routes were clean, and the same retry, now also in the detailed route stage, cleared the first route's last marker.
      - runs 25b, 26b, 26c and 26s
+   * - L23
+     - The lanes' first multiplier stage (the radix-8 partial-product selection, 18,150 cells, o22ai and nand2 cells on digit-select nets of 19 to 36 pins that cross the rows of partial-product cells) gathered against RES1's read face: the global route's guides covered met1 and met2 there more densely than anywhere else, and the first detailed route stalled there (426 markers after pass 15). With a partial blockage along the face alone, the same cells went to the band's east end and into the gap between RES1 and CORR3, whose mouth held the global route's densest met2 tile, and the route stalled there (63 markers after pass 26).
+     - high
+     - Partial placement blockages at 70% during global placement in a band 150 um deep along each residual bank's read face, across the gaps' mouths to the neighbouring macros, and over the gaps between each row's macros (``flow/gpl.tcl``): at the mouth of the gap between RES1 and CORR3 the densest met1 and met2 tiles fell from 24.8 and 18.6 guides to 19.2 and 15.7 (``make guide-coverage``), and the first detailed route came to one marker after pass 24, which the retry cleared, in 1 h 37 min at eleven threads.
+     - runs 27, 28 and 29
+   * - L24
+     - The clock rounds at global route legalize their edits with ``legalize_changed`` (``flow/edit_procs.tcl``), which locks every placed cell and afterwards sets every locked cell to placed, the floorplan's taps with them. The repair after the rounds then legalized with the taps free: 21 of 24,506 taps moved, seven of them into another row, and sign-off found 17 cells more than 15 um from a tap.
+     - high
+     - The final stage gives a row whose neighbouring taps lie more than 29 um apart a tap in the free site nearest the middle of that span (7 in run 29); sign-off's placement check then passed. Open: ``legalize_changed`` still frees the taps.
+     - run 29
+   * - L25
+     - The global route's antenna repair puts diodes on every net that its estimate finds over the ratio with a 30% margin: 6,196 in run 29, 6,466 in the final database (16,181 um2). On the routed wires 1,102 of the 1,436 nets with diodes met the rule without any (5,063 diodes), and the diodes took the utilization to 44.47%, over the band of 42 to 44%.
+     - high
+     - Open. A trial ECO round took out the 5,063 diodes of those nets and routed the nets again: on the new routes 402 nets broke the rule and got 1,688 diodes back, which would leave the utilization near 44.03% (run 29b), so the round is not in the flow. The margin of the global route's antenna repair is where the fix belongs.
+     - run 29

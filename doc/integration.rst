@@ -110,15 +110,12 @@ The insertion delay from each clock pin to the block's registers is at most
 own tree against it. The measured figures are in the README. They are
 arrivals at the registers' and macros' clock pins with the functional SDC's
 buf_4 driving the clock port, on the routed wires at sign-off's maximum RC.
-On run 23's final database, of the RTL before commit fe1325f (the current RTL
-has no final database yet), clk_cfg arrives at 2.967 to 3.110 ns (skew 0.143
-ns) and clk_core at 2.913 to 3.493 ns (skew 0.580 ns), within both targets;
-clk_core's latest pins are on the factor clock's far branches and under
-``clk_core_level1_1722``, and 78 of its 10,914 pins lie within 50 ps of 3.5
-ns. The timing views give the clock tree paths that the top sees, without
+On run 29's final database, clk_cfg arrives at 2.677 to 3.022 ns (skew 0.345
+ns) and clk_core at 2.763 to 3.238 ns (skew 0.475 ns), within both targets.
+The timing views give the clock tree paths that the top sees, without
 the port's driving cell (``min_clock_tree_path`` and
-``max_clock_tree_path``): clk_core 2.337 and 2.887 ns, clk_cfg 2.777 and
-2.913 ns at ss (run 23). They lie below the measured arrivals, since the
+``max_clock_tree_path``): clk_core 2.399 and 2.852 ns, clk_cfg 2.500 and
+2.829 ns at ss (run 29). They lie below the measured arrivals, since the
 views carry neither the SDC's late derate of 1.05 nor the port's driving
 cell (about 0.25 ns, run 15e); the rest of the gap on clk_core's latest path
 was not traced.

@@ -68,3 +68,7 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 28,28_read_face_bands.rst,flat,detailed route,129301,,2264.12 x 1509.60,,0.00,0.00,0.10,0,63,"first detailed route stopped after 259 in pass 27 at 12 threads","make route on commit d45992a from run 28p's global route (band at 70%): 96,600 markers after pass 0, 2,312 after pass 8, 387 after pass 12, 213 after pass 16, 63 after pass 26; RES1's read face clear from pass 12, tail at RES1's lower east corner by the gap to CORR3 (82 of 83 markers after pass 24); stopped, no database"
 28n,28_read_face_bands.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-0.65,-24.94,0.09,0,,"gpl, dpl, cts, repair and grt at 3 threads beside run 28 (64 to global route); detailed route stopped in pass 3","narrowed revision from run 28's stitched database on commit d45992a: no overflow (53.00%), 6,162 diodes at global route, clk_core 2.679 to 3.241 ns, clk_cfg 2.775 to 2.998 ns; setup -0.65 ns after the global route's repair; first route 121,566, 87,735 and 81,116 markers after passes 0 to 2"
 28ci,28_read_face_bands.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,14.5 each pinned to 3 cores,".ci/run on clean clones of commits 655ff2e (bands at 50%) and d45992a (bands at 70%) with an empty HOME beside the layout runs: pass both times (bench 16 of 16, 241.9 cycles a symbol, turnaround 67, lines 100% and branches 98.6%, mutants 30 of 30 and 17 of 20, crossings 48 flops pass)"
+29,29_gap_blockages_and_bounded_route.rst,flat,GDS,129608,0.844,2264.12 x 1509.60,44.47,0.069,0.00,0.081,0,0,"gpl 31 at 6 threads, stitch to repair 4, grt with its repair and clock rounds 10; detailed route stage 127 at 11 threads (first route 97 to pass 24, retry 9, antenna round 20); ECO 58 at 11 threads (rounds 1 and 2 mended, the rest found nothing); final, GDS and timing 7; checks, views and sign-off 30 at -j 10; final again with the tap mend 4, checks, views and sign-off 28 at -j 12","make on commit 753a003 from run 28's power grid (placement with the partial blockages over the gaps and across their mouths), the final stage of commit ca77e5b: first route 1 marker after pass 24 (retry cleared it), antenna round clean after pass 11 (250 diodes); first final: SIGNOFF FAIL, 28 passed, placement failed on taps (17 cells over 15 um, 21 taps moved after the clock rounds freed them); with the tap mend (7 taps) SIGNOFF PASS, 29 passed; make measure: utilization 44.47% over the band (6,466 diodes), clk_core 2.763 to 3.238 ns (skew 0.475), clk_cfg 2.677 to 3.022 ns (skew 0.345); WNS and hold are sign-off's"
+29b,29_gap_blockages_and_bounded_route.rst,flat,ECO round,,,2264.12 x 1509.60,,,,,,1,"diode round's repair 3 and route 30 at 8 threads, its antenna step stopped with signal 11; rerun of that step at 12 threads stopped in its route","trial, not kept: a thirteenth ECO round on run 29's ECO database in a copy of the build folder took out 5,063 diodes of the 1,102 nets that met the antenna rule without theirs and routed those nets again (26,835 markers after pass 0, 1 after pass 12); on the new routes 402 nets were over the ratio and got 1,688 diodes, so the utilization would stay near 44.03%"
+29n,29_gap_blockages_and_bounded_route.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-1.49,-171.43,0.09,0,,"gpl, dpl, cts, repair and grt at 4 threads beside run 29 (78 to global route); detailed route 2 passes in 2 h 10 min at 4 threads, stopped","narrowed revision from run 29's stitched database on commit 753a003: no overflow (51.24%), -10.93 ns before the global route's repair and -1.49 ns after it at the correlation input's skid registers, 5,504 diodes, clk_core 2.758 to 3.250 ns (skew 0.493), clk_cfg 2.998 to 3.216 ns; first route 116,477 and 82,896 markers after passes 0 and 1"
+29ci,29_gap_blockages_and_bounded_route.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,15.0 (900 s) pinned to 3 cores,".ci/run on a clean clone of commit 7761940 (the tree of 753a003) with an empty HOME beside run 29's placement: pass (bench 16 of 16, 241.9 cycles a symbol, turnaround 67, coverage 3 of 3 items, mutants with the three known survivors, crossings 48 flops pass)"
