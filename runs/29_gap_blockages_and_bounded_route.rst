@@ -83,7 +83,11 @@ padding lines of the first trial left in, which do nothing unless
 ``::lane_padding`` is set above 0, from run 28's synthesis, floorplan, scan and
 power grid, whose inputs are unchanged, at six threads: global placement 31
 minutes, stitch to repair 4 minutes, global route with its repair and the clock
-rounds 10 minutes. Every later stage ran on the files of commit 753a003.
+rounds 10 minutes. Every later stage ran on the files of commit 753a003, and
+the final stage's second run on those of commit ca77e5b. Since the placement
+stage's file differs from the committed one only by those inactive lines, the
+folder's stamps were afterwards rewritten for the committed files and its
+databases touched in stage order, so that ``make`` goes on from them.
 
 At global route
 ---------------
