@@ -33,9 +33,11 @@ proc masters_now {} {
 }
 
 # Cells that are new, resized (against masters_now's $before) or listed in $edited are legalized
-# while the rest stay locked. Returns them.
+# while the rest stay locked. Only the cells that this proc locked are placed again afterwards, so
+# that cells locked before it, such as the taps, stay locked. Returns the changed cells.
 proc legalize_changed {before edited} {
   set changed {}
+  set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] ||
@@ -43,13 +45,12 @@ proc legalize_changed {before edited} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   return $changed
 }

@@ -40,9 +40,14 @@ global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_
 check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# antennas, with diodes
+# Antennas, with diodes, without a margin: the estimate is pessimistic enough. With a margin of
+# 30% the repair put 6,196 diodes on the global route of run 29, and on that run's routed wires
+# 1,102 of the 1,436 nets with diodes met the rule with all of theirs disconnected; the diodes
+# took the utilization over its band. Without a margin the repair of run 27's global route put
+# 2,270 diodes and left no net over the ratio (run 27t). The detailed route's antenna round
+# (flow/route_antennas.tcl) sizes its diodes on the routed wires with a margin of its own.
 estimate_parasitics -global_routing
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 0
 
 # The second timing repair, if the antenna step needs one, runs in a session of its own
 # (flow/grt_repair.tcl): in this one it stopped with EST-0104 (run 17n).

@@ -14,7 +14,7 @@ set reports $build/reports
 # estimate from 0.00 to -0.34 ns, and a second repair brought it back to 0.00 with 7 nets to
 # mend (trials on run 16n's repaired database, run 17 record). Where the estimate misses after
 # them, timing is repaired again without removing buffers, and the few nets that this breaks get
-# diodes once more. As in flow/grt.tcl, scan_en is left free for hold.
+# diodes once more, without a margin as in flow/grt.tcl. As there, scan_en is left free for hold.
 # The clock rounds before (flow/grt_clock.tcl) move registers' clocks by up to a few tenths of a
 # nanosecond. On run 20's global route they left no negative slack, but the worst hold slack at
 # 0.00 ns against the 0.10 ns margin of the first repair, with 27 setup and 46 hold endpoints
@@ -36,7 +36,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0.10} {
   global_route -end_incremental
   check_placement -verbose
   estimate_parasitics -global_routing
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 0
 }
 set_case_analysis 0 [get_ports scan_en]
 check_antennas -report_file $reports/7_grt_antennas.txt
