@@ -1,0 +1,99 @@
+# The diode round of the ECO stage, for flow/eco_repair.tcl: diodes that the routed nets do not
+# need are taken out without routing their nets again. The global route's antenna repair sizes
+# its diodes on its estimate, and the detailed route's antenna round adds its own on the routed
+# wires with a margin of 20%. On run 30's routed database, before the ECO, 691 of the 1,236
+# nets with diodes met the rule without theirs (1,478 of 3,650 diodes), and the diodes took the
+# base's utilization over its band of 42 to 44%.
+# Routing such nets again puts many of them back over the ratio: in a trial on run 29's ECO
+# database 402 of 1,102 rerouted nets got 1,688 diodes back (run 29b). The routed wires are
+# therefore kept. The router reaches a diode through vias onto the diode's li1 pin, and can
+# pass from one via to another across that pin, so each removed diode's pin rectangle is added
+# to the net's wire on li1: the wires stay connected as they were and no via lands on nothing.
+# Only the diode's diffusion and its cell go. A net loses its diodes when OpenROAD's
+# check_antennas finds it within the rule with all of them disconnected and their pin
+# rectangles in its wire; otherwise its wire is restored and it keeps them all. Each removed
+# diode's site gets a locked fill cell of the same width, which has no li1 inside its rails, so
+# that no later legalization or added tap puts a cell's li1 onto the added rectangle.
+set diode_master sky130_fd_sc_hd__diode_2
+set fill_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_2]
+if {[$fill_master getWidth] != [[[ord::get_db] findMaster $diode_master] getWidth]} {
+  error "eco: sky130_fd_sc_hd__fill_2 is not as wide as $diode_master"
+}
+set li1 [[ord::get_db_tech] findLayer li1]
+set fills 0
+set diode_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $diode_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend diode_pins [$iterm getNet] $iterm
+  }
+}
+set removed 0
+set kept 0
+set trimmed_nets 0
+dict for {net iterms} $diode_pins {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr kept [llength $iterms]
+    continue
+  }
+  set saved [odb::dbWire_create $block]
+  $saved append $wire
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    $encoder newPath $li1 ROUTED
+    $encoder addPoint $cx $cy
+    $encoder addRect [expr {[$box xMin] - $cx}] [expr {[$box yMin] - $cy}] [expr {[$box xMax] - $cx}] \
+      [expr {[$box yMax] - $cy}]
+    $iterm disconnect
+  }
+  $encoder end
+  if {[check_antennas -net [$net getName]] == 0} {
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set location [$inst getLocation]
+      set orient [$inst getOrient]
+      odb::dbInst_destroy $inst
+      set fill [odb::dbInst_create $block $fill_master DIODE_FILL_$fills]
+      $fill setOrient $orient
+      $fill setLocation {*}$location
+      $fill setPlacementStatus LOCKED
+      incr fills
+    }
+    odb::dbWire_destroy $saved
+    incr removed [llength $iterms]
+    incr trimmed_nets
+  } else {
+    odb::dbWire_destroy $wire
+    set wire [odb::dbWire_create $net]
+    $wire append $saved
+    odb::dbWire_destroy $saved
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    incr kept [llength $iterms]
+  }
+}
+utl::report "eco: $removed diodes taken out of $trimmed_nets nets that meet the antenna rule without\
+  them, $kept kept on [expr {[dict size $diode_pins] - $trimmed_nets}] nets"
+# repair_antennas names its diodes ANTENNA_ and a number, and after a removal its next name can
+# already be taken: a later antenna step stopped with signal 11 in RepairAntennas::setDiodeLoc
+# (run 29b). The diodes kept are therefore renamed.
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $diode_master} {
+    if {![$inst rename ANTENNA_KEPT_$count]} {
+      error "eco: diode [$inst getName] cannot be renamed ANTENNA_KEPT_$count"
+    }
+    incr count
+  }
+}
