@@ -64,6 +64,7 @@ dict for {net iterms} $diode_pins {
       set orient [$inst getOrient]
       odb::dbInst_destroy $inst
       set fill [odb::dbInst_create $block $fill_master DIODE_FILL_$fills]
+      dict set before DIODE_FILL_$fills [$fill_master getName]
       $fill setOrient $orient
       $fill setLocation {*}$location
       $fill setPlacementStatus LOCKED
@@ -87,13 +88,16 @@ utl::report "eco: $removed diodes taken out of $trimmed_nets nets that meet the 
   them, $kept kept on [expr {[dict size $diode_pins] - $trimmed_nets}] nets"
 # repair_antennas names its diodes ANTENNA_ and a number, and after a removal its next name can
 # already be taken: a later antenna step stopped with signal 11 in RepairAntennas::setDiodeLoc
-# (run 29b). The diodes kept are therefore renamed.
+# (run 29b). The diodes kept are therefore renamed. The fill cells and the renamed diodes join
+# $before (flow/eco_repair.tcl), so that the round counts them neither as new cells nor their
+# nets as nets to route again.
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $diode_master} {
     if {![$inst rename ANTENNA_KEPT_$count]} {
       error "eco: diode [$inst getName] cannot be renamed ANTENNA_KEPT_$count"
     }
+    dict set before ANTENNA_KEPT_$count $diode_master
     incr count
   }
 }
