@@ -84,6 +84,8 @@ dict for {net iterms} $diode_pins {
     incr kept [llength $iterms]
   }
 }
+# the fill cells' supply pins, as every cell's
+global_connect
 utl::report "eco: $removed diodes taken out of $trimmed_nets nets that meet the antenna rule without\
   them, $kept kept on [expr {[dict size $diode_pins] - $trimmed_nets}] nets"
 # repair_antennas names its diodes ANTENNA_ and a number, and after a removal its next name can
