@@ -38,8 +38,6 @@ set flow $::env(PROJECT_ROOT)/flow
 # Rounds 1 to 7 are timed by the joint check with which run 22 made them, so that make rebuilds
 # the same database; on those databases the check by corner finds three SRAM outputs over their
 # capacitance limit, which the joint check missed (review row L16), and round 9 buffers them.
-# Round 13 takes out the diodes that the routed nets do not need (flow/eco_diodes.tcl), and
-# round 14 mends any timing that this leaves.
 # A second tree and balance round after round 6 made the tree worse in run 22: a third
 # inverter on the clk_core port net, which the SDC drives from a buf_4, made every register
 # 0.2 ns later, and the balance round that followed left 914 registers after 3.5 ns against 82.
@@ -56,8 +54,6 @@ set rounds {
   {8_eco_10 0.15 0 0.02 {} 0 late met2-met4 corners}
   {8_eco_11 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
   {8_eco_12 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
-  {8_eco_13 0.15 0 0.02 {} 0 diodes met2-met4 corners}
-  {8_eco_14 0.15 0 0.02 {-skip_gate_cloning -skip_buffering -skip_buffer_removal} 1 {} met2-met4 corners}
 }
 set clock_latest 3.40
 set clock_window 0.50
@@ -116,10 +112,7 @@ foreach spec $rounds {
   incr round
   lassign $spec stage setup_margin slew_margin hold_margin setup_options long_nets clock clock_layers check
   if {$round < $first} {
-    # a round that found nothing to mend left no database
-    if {[file exists $build/$stage.odb]} {
-      set source $stage
-    }
+    set source $stage
     continue
   }
   if {$round == $first} {

@@ -160,13 +160,7 @@ dict for {name entry} $long_nets {
 # no timing: the next round does, on the new tree's extracted wires.
 set clock_edited {}
 set clock_nets [dict create]
-set trimmed_nets 0
-# The diode round (flow/eco_diodes.tcl) takes out the diodes that the routed nets do not need
-# and keeps their wires. The nets that lose diodes count as changes, so that the round's route
-# (flow/eco_route.tcl) checks the database and its antenna step runs.
-if {$::env(ECO_CLOCK) eq "diodes"} {
-  source $::env(PROJECT_ROOT)/flow/eco_diodes.tcl
-} elseif {$::env(ECO_CLOCK) ne ""} {
+if {$::env(ECO_CLOCK) ne ""} {
   source $::env(PROJECT_ROOT)/flow/eco_clock.tcl
 } else {
   if {$::env(ECO_ELECTRICAL) > 0} {
@@ -232,7 +226,7 @@ dict for {name net} $clear {
 global_route -end_incremental
 utl::report "eco: [llength $changed] cells added or resized, [dict size $clear] nets to route again"
 set handle [open $build/${stage}_changes.txt w]
-puts $handle [expr {[llength $changed] + [dict size $clear] + $trimmed_nets}]
+puts $handle [expr {[llength $changed] + [dict size $clear]}]
 close $handle
 write_db $build/${stage}_placed.odb
 

@@ -1,23 +1,27 @@
-# The diode round of the ECO stage, for flow/eco_repair.tcl: diodes that the routed nets do not
-# need are taken out without routing their nets again. The global route's antenna repair sizes
-# its diodes on its estimate, and the detailed route's antenna round adds its own on the routed
+# Diodes that the routed nets do not need are taken out in the final stage (flow/final.tcl),
+# without routing their nets again. The global route's antenna repair sizes its diodes on its
+# estimate, and the detailed route's antenna round and the ECO's add their own on the routed
 # wires with a margin of 20%. On run 30's routed database, before the ECO, 691 of the 1,236
 # nets with diodes met the rule without theirs (1,478 of 3,650 diodes), and the diodes took the
 # base's utilization over its band of 42 to 44%.
 # Routing such nets again puts many of them back over the ratio: in a trial on run 29's ECO
-# database 402 of 1,102 rerouted nets got 1,688 diodes back (run 29b). The routed wires are
-# therefore kept. The router reaches a diode through vias onto the diode's li1 pin, and can
+# database 402 of 1,102 rerouted nets got 1,688 diodes back (run 29b); as an ECO round, whose
+# global route marks the nets that lose pins for a new route, the same edit gave the route
+# 23,009 markers after its first pass (run 30). The routed wires are therefore kept, and no
+# route follows. The router reaches a diode through vias onto the diode's li1 pin, and can
 # pass from one via to another across that pin, so each removed diode's pin rectangle is added
 # to the net's wire on li1: the wires stay connected as they were and no via lands on nothing.
 # Only the diode's diffusion and its cell go. A net loses its diodes when OpenROAD's
 # check_antennas finds it within the rule with all of them disconnected and their pin
-# rectangles in its wire; otherwise its wire is restored and it keeps them all. Each removed
-# diode's site gets a locked fill cell of the same width, which has no li1 inside its rails, so
-# that no later legalization or added tap puts a cell's li1 onto the added rectangle.
+# rectangles in its wire; otherwise its wire is restored and it keeps them all. On run 30's
+# routed database the edit took out 1,478 diodes, and an incremental detailed route after it
+# found no marker (scratch run 30d). Each removed diode's site gets a locked fill cell of the
+# same width, which has no li1 inside its rails, so that the taps that the final stage adds go
+# elsewhere.
 set diode_master sky130_fd_sc_hd__diode_2
 set fill_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_2]
 if {[$fill_master getWidth] != [[[ord::get_db] findMaster $diode_master] getWidth]} {
-  error "eco: sky130_fd_sc_hd__fill_2 is not as wide as $diode_master"
+  error "final: sky130_fd_sc_hd__fill_2 is not as wide as $diode_master"
 }
 set li1 [[ord::get_db_tech] findLayer li1]
 set fills 0
@@ -64,7 +68,6 @@ dict for {net iterms} $diode_pins {
       set orient [$inst getOrient]
       odb::dbInst_destroy $inst
       set fill [odb::dbInst_create $block $fill_master DIODE_FILL_$fills]
-      dict set before DIODE_FILL_$fills [$fill_master getName]
       $fill setOrient $orient
       $fill setLocation {*}$location
       $fill setPlacementStatus LOCKED
@@ -84,22 +87,5 @@ dict for {net iterms} $diode_pins {
     incr kept [llength $iterms]
   }
 }
-# the fill cells' supply pins, as every cell's
-global_connect
-utl::report "eco: $removed diodes taken out of $trimmed_nets nets that meet the antenna rule without\
+utl::report "final: $removed diodes taken out of $trimmed_nets nets that meet the antenna rule without\
   them, $kept kept on [expr {[dict size $diode_pins] - $trimmed_nets}] nets"
-# repair_antennas names its diodes ANTENNA_ and a number, and after a removal its next name can
-# already be taken: a later antenna step stopped with signal 11 in RepairAntennas::setDiodeLoc
-# (run 29b). The diodes kept are therefore renamed. The fill cells and the renamed diodes join
-# $before (flow/eco_repair.tcl), so that the round counts them neither as new cells nor their
-# nets as nets to route again.
-set count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $diode_master} {
-    if {![$inst rename ANTENNA_KEPT_$count]} {
-      error "eco: diode [$inst getName] cannot be renamed ANTENNA_KEPT_$count"
-    }
-    dict set before ANTENNA_KEPT_$count $diode_master
-    incr count
-  }
-}
