@@ -177,7 +177,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.odb.inputs
 $(eval $(call stamp,8_eco.odb,$(BUILD)/8_route.odb $(FUNC_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/edit_procs.tcl flow/sram_drivers.tcl flow/eco_route.tcl flow/eco_retry.tcl flow/timing_check.tcl flow/extract.tcl))
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.odb.inputs
 	$(call RUN_STAGE,eco)
-$(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl flow/final_diodes.tcl))
+$(eval $(call stamp,9_final.odb,$(BUILD)/8_eco.odb $(FUNC_SDC) $(COMMON_TCL) flow/final.tcl))
 $(BUILD)/9_final.odb: $(BUILD)/9_final.odb.inputs
 	$(call RUN_STAGE,final)
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/gds.sh

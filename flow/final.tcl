@@ -11,7 +11,6 @@ set_propagated_clock [all_clocks]
 # left the taps unlocked, the later repairs moved 21 of them by 1 to 11 sites, and sign-off found
 # 17 cells further than 15 um from a tap.
 set block [ord::get_db_block]
-source $::env(PROJECT_ROOT)/flow/final_diodes.tcl
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
 set tap_gap [ord::microns_to_dbu 29.0]
 set site [$tap_master getWidth]
