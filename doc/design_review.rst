@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a fault
 that a case showed, with its fix and the test or run that covers it. Rows R1 to
 R11 come from the first round, rows C1 to C5 from a second round held once the
-first RTL was being written, and rows L1 to L25 from the layout runs. No
+first RTL was being written, and rows L1 to L26 from the layout runs. No
 requirement was eased.
 
 .. list-table::
@@ -215,10 +215,15 @@ requirement was eased.
    * - L24
      - The clock rounds at global route legalize their edits with ``legalize_changed`` (``flow/edit_procs.tcl``), which locks every placed cell and afterwards sets every locked cell to placed, the floorplan's taps with them. The repair after the rounds then legalized with the taps free: 21 of 24,506 taps moved, seven of them into another row, and sign-off found 17 cells more than 15 um from a tap.
      - high
-     - The final stage gives a row whose neighbouring taps lie more than 29 um apart a tap in the free site nearest the middle of that span (7 in run 29); sign-off's placement check then passed. Open: ``legalize_changed`` still frees the taps.
-     - run 29
+     - ``legalize_changed`` sets back to placed only the cells that it locked itself (commit 3cd1a63): in run 30 all 24,506 taps stayed locked through the clock rounds and the ECO. The final stage also gives a row whose neighbouring taps lie more than 29 um apart a tap in the free site nearest the middle of that span (7 in run 29, none in run 30).
+     - runs 29 and 30, sign-off's placement check
    * - L25
      - The global route's antenna repair puts diodes on every net that its estimate finds over the ratio with a 30% margin: 6,196 in run 29, 6,466 in the final database (16,181 um2). On the routed wires 1,102 of the 1,436 nets with diodes met the rule without any (5,063 diodes), and the diodes took the utilization to 44.47%, over the band of 42 to 44%.
      - high
-     - Open. A trial ECO round took out the 5,063 diodes of those nets and routed the nets again: on the new routes 402 nets broke the rule and got 1,688 diodes back, which would leave the utilization near 44.03% (run 29b), so the round is not in the flow. The margin of the global route's antenna repair is where the fix belongs.
-     - run 29
+     - The global route's antenna repair runs without a margin (commit 3cd1a63): 2,314 diodes at global route in run 30, and the detailed route's antenna round added 1,336 with its own 20%. Open: the detailed route's and the ECO's antenna rounds still took the base to 3,895 diodes and 44.15% (run 30f). An edit that takes out the diodes of each net that meets the rule without them and keeps the nets' wires, with each diode's li1 pin rectangle added to the wire and a locked fill cell in its site (``flow/final_diodes.tcl``, not in the flow), took out 1,623 and came to 43.94% in the final stage, but sign-off's parasitics check then found 398 nets with no or partial parasitics and its slack check 34 hold misses (run 30). Routing such nets again is no fix: a trial that did so put 402 of 1,102 nets back over the ratio (run 29b), and as an ECO round the same edit gave the round's route 23,009 markers after its first pass (run 30).
+     - runs 29b, 30 and 30f, ``make measure``
+   * - L26
+     - The narrowed revision's worst paths cross the core twice: from the correlation input's skid buffer by the east edge, near the ``cr_`` pins, to slot pairing logic placed by the west edge and back to the skid buffer's entry select. Its global route read -10.93 ns before the stage's repair and -1.41 ns after it (runs 29n and 30n), where the base has +0.60 ns on the same paths.
+     - high
+     - The narrowed revision's first global route weighs the layers' resistance (``-resistance_aware``, commit f851793): -2.07 ns before the repair and -0.35 ns after it, with 1.3% less wire (run 30n2). Open: the -0.35 ns is left to the narrowed revision's ECO, which has not run.
+     - runs 29n, 30n and 30n2

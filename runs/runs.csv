@@ -72,3 +72,9 @@ run,record,synthesis,stage,cells,cell_area_mm2,core_um,utilization_pct,wns_ns,tn
 29b,29_gap_blockages_and_bounded_route.rst,flat,ECO round,,,2264.12 x 1509.60,,,,,,1,"diode round's repair 3 and route 30 at 8 threads, its antenna step stopped with signal 11; rerun of that step at 12 threads stopped in its route","trial, not kept: a thirteenth ECO round on run 29's ECO database in a copy of the build folder took out 5,063 diodes of the 1,102 nets that met the antenna rule without theirs and routed those nets again (26,835 markers after pass 0, 1 after pass 12); on the new routes 402 nets were over the ratio and got 1,688 diodes, so the utilization would stay near 44.03%"
 29n,29_gap_blockages_and_bounded_route.rst,flat (base netlist),detailed route,,,2264.12 x 1425.28,,-1.49,-171.43,0.09,0,,"gpl, dpl, cts, repair and grt at 4 threads beside run 29 (78 to global route); detailed route 2 passes in 2 h 10 min at 4 threads, stopped","narrowed revision from run 29's stitched database on commit 753a003: no overflow (51.24%), -10.93 ns before the global route's repair and -1.49 ns after it at the correlation input's skid registers, 5,504 diodes, clk_core 2.758 to 3.250 ns (skew 0.493), clk_cfg 2.998 to 3.216 ns; first route 116,477 and 82,896 markers after passes 0 and 1"
 29ci,29_gap_blockages_and_bounded_route.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,15.0 (900 s) pinned to 3 cores,".ci/run on a clean clone of commit 7761940 (the tree of 753a003) with an empty HOME beside run 29's placement: pass (bench 16 of 16, 241.9 cycles a symbol, turnaround 67, coverage 3 of 3 items, mutants with the three known survivors, crossings 48 flops pass)"
+30,30_diodes_and_narrow_global_route.rst,flat,GDS,125436,0.834,2264.12 x 1509.60,43.94,0.043,0.00,-0.037,0,0,"grt with its repair and clock rounds 10 at 8 threads; detailed route stage 121 at 11 threads (first route 95 to pass 22, antenna round 26); ECO 113 at 11 threads (rounds 1, 2, 5, 6 and 8 routed); ECO round 13 tried twice and stopped; final, GDS and timing 4 at 12 threads; checks, views and sign-off side by side at -j 10","make on commit 3cd1a63 from run 29's repaired placement (antenna repair at global route without a margin: 2,314 diodes; taps stay locked), final stage of commit 1393194 with the diode edit (1,623 of 3,895 diodes out of 728 nets, wires kept with li1 pin rectangles): SIGNOFF FAIL, 27 passed, parasitics (398 nets with no or partial parasitics) and slack (34 hold misses at ff) failed, setup +0.043 ns, DRC and LVS pass; make measure: utilization 43.94%, clk_core 2.588 to 3.304 ns (skew 0.717, over 0.6), clk_cfg 2.667 to 2.957 ns; hold figure is sign-off's at ff"
+30d,30_diodes_and_narrow_global_route.rst,flat,scratch,,,2264.12 x 1509.60,,,,,,,incremental detailed routes 8 to 10 at 4 threads; power recovery 10 at 2 threads,"scratch on run 30's databases: check_antennas with each net's diodes disconnected on the route before its antenna round (553 of 819 nets, 1,568 of 2,314 diodes need none); diode cells removed alone: 2,126 li1 minimum-area markers after pass 0, not mended; with each diode's li1 pin rectangle added to the wire on 8_route.odb: 1,478 of 3,650 diodes out of 691 nets, no marker after pass 0, the same 23 nets over the ratio; repair_timing -recover_power 100 on the global route: -7,322 um2 but 10,326 lines of slew and capacitance violators, +873 um2 after repair_design; not used"
+30f,30_diodes_and_narrow_global_route.rst,flat,GDS,127059,0.838,2264.12 x 1509.60,44.15,0.044,0.00,0.020,0,0,"final, GDS and timing 3 at 5 threads; measure 3; sign-off at -j 5 beside run 30's","final stage of commit 00dda72 (without the diode edit) on run 30's ECO database, in a second worktree with run 30's route and ECO databases and unchanged stamps: SIGNOFF PASS, 30 passed (setup +0.044 ns, hold +0.020 ns); make measure: utilization 44.15% over the band, clk_core 2.885 to 3.484 ns (skew 0.599), clk_cfg 2.667 to 3.002 ns (skew 0.335); other own checks and views not run"
+30n,30_diodes_and_narrow_global_route.rst,flat (base netlist),global route,,0.836,2264.12 x 1425.28,48.97,-1.41,-170.21,0.09,0,,grt with its repair and clock rounds 17 at 4 threads beside run 30,"narrowed revision's global route stage on commit 3cd1a63 from run 29n's repaired placement: first route as run 29n (-10.93 ns before repair), 2,456 diodes without the antenna margin"
+30n2,30_diodes_and_narrow_global_route.rst,flat (base netlist),detailed route,,0.834,2264.12 x 1425.28,48.84,-0.35,-16.91,0.10,0,,"grt with its repair and clock rounds 17 at 4 threads; detailed route 2 passes in about 85 at 4 threads, stopped","narrowed revision on commit f851793 (first global route -resistance_aware) from run 29n's repaired placement: 6,143,780 um of wire, 50.53% of the resources, -2.07 ns before the repair, -6.33 ns after the first repair's incremental route (a two-pin net of 0.474 pF beside RES1), -0.35 ns after the stage; 2,370 diodes; first route 114,542 and 80,103 markers after passes 0 and 1"
+30ci,30_diodes_and_narrow_global_route.rst,flat,CI,,,2264.12 x 1509.60,,,,,,,15.9 (951 s) pinned to 3 cores,".ci/run on a clean clone of commit b3bd52b with an empty HOME beside run 30's ECO: pass (bench 16 of 16, 241.9 cycles a symbol, turnaround 67, coverage, mutants, crossings, early sign-off, narrowed floorplan and pin comparison)"
