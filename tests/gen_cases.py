@@ -177,6 +177,108 @@ def tie_pivots(slot, rng):
         symbol["y"][strong], symbol["y"][weak] = found
 
 
+def factor_low(words, users, loading):
+    """The factor as the model gives it, except that each part of an L entry whose unscaled value lies below
+    -32768 is scaled from a product 2^16 lower: one least significant bit lower where lz is 2."""
+    exact = gsic_model.scale_by_recip
+    gsic_model.scale_by_recip = lambda value, q, lz: (exact(value, q, lz) if value >= -32768
+                                                      else gsic_model.rnd(value * q - (1 << 16), 18 - lz))
+    try:
+        return gsic_model.factor(words, users, loading)
+    finally:
+        gsic_model.scale_by_recip = exact
+
+
+def trio_values(rng, words, users, loading, lower, shift):
+    """Despread values that leave the third user a small w, with soft symbols that are not saturated and
+    that change under factor_low."""
+    low_lower, low_recips = factor_low(words, users, loading)
+    for _ in range(400):
+        first = (int(rng.integers(-1200, 1201)), int(rng.integers(-1200, 1201)))
+        second = (int(rng.integers(-1200, 1201)), int(rng.integers(-1200, 1201)))
+        # forward values of the first two users, and the third's despread value that nearly cancels them
+        start = (4 * first[0], 4 * first[1])
+        taken = gsic_model.rnd_c(gsic_model.cmul(lower[1][0], start), 14)
+        middle = (4 * second[0] - taken[0], 4 * second[1] - taken[1])
+        guess = [gsic_model.rnd_c(gsic_model.cmul(lower[2][m], forward), 14)
+                 for m, forward in ((0, start), (1, middle))]
+        third = tuple(gsic_model.rnd(guess[0][part] + guess[1][part], 2) + int(rng.integers(-3, 4))
+                      for part in range(2))
+        despread = [first, second, third]
+        values, soft = solve_pair(words, users, loading, despread, shift)
+        if any(abs(gsic_model.rnd(part, shift)) > 100 for value in values for part in value):
+            continue
+        residuals = [(y[0] << 16, y[1] << 16) for y in despread]
+        low = gsic_model.substitute(low_lower, low_recips, residuals)
+        if [gsic_model.format_soft(value, shift) for value in low] != soft:
+            return despread
+    return None
+
+
+def top_digit_pivots(slot, rng):
+    """Give the three users of group 0 in every symbol of a three-user-group slot an unscaled E32 whose real
+    part lies below -32768, which gives a negative top digit in its Booth code, beside a second pivot of 16384 to
+    32767 (lz 2) and a third pivot of 24 to 47, so that an L32 one least significant bit off shows in the
+    soft symbols. The power estimates and the noise give the three users loadings of about 5,000, 10,000 and
+    50,000, so that the matrix stays positive definite. The own-group lag words of the three are zero.
+    """
+    size, shift, _ = slot.config
+    assert size == 3
+    trio = [int(user) for user in rng.choice(gsic_model.USERS, 3, replace=False)]
+    slot.noise = 20000
+    slot.powers = [int(rng.integers(500, 6000)) for _ in range(gsic_model.USERS)]
+    for user, power in zip(trio, (65535, 32768, 6554)):
+        slot.powers[user] = power
+    groups, loading = gsic_model.order_users(slot.powers, slot.noise, size)
+    assert groups[0] == trio
+    first, second, third = trio
+    for symbol in slot.symbols:
+        words = list(symbol["r0"])
+        lags = list(symbol["r1"])
+        for j in trio:
+            for k in trio:
+                lags[16 * j + k] = (0, 0)
+        while True:
+            first_diagonal = int(rng.integers(12000, 20000)) + loading[first]
+            cross = int(rng.integers(8000, 20000)) * int(rng.choice([-1, 1]))
+            second_pivot = int(rng.integers(17000, 31000))
+            second_diagonal = second_pivot + cross * cross // first_diagonal - loading[second]
+            far = int(rng.integers(10000, 25000)) * int(rng.choice([-1, 1]))
+            target = int(rng.integers(-40000, -34000))
+            near = target + far * cross // first_diagonal
+            if not (1 <= second_diagonal <= 32767 and -32768 <= near <= 32767):
+                continue
+            set_r0(words, first, first, (first_diagonal - loading[first], 0))
+            set_r0(words, second, second, (second_diagonal, 0))
+            set_r0(words, second, first, (cross, int(rng.integers(-2000, 2001))))
+            set_r0(words, third, first, (far, int(rng.integers(-2000, 2001))))
+            set_r0(words, third, second, (near, int(rng.integers(-2000, 2001))))
+            set_r0(words, third, third, (1, 0))
+            lower, recips = gsic_model.factor(words, trio, loading)
+            if recips[1][1] != 2:
+                continue
+            # the unscaled entries of row three, as gsic_model.factor forms them
+            row = [gsic_model.sat_c(gsic_model.r0_full(words, third, first), 18)]
+            term = gsic_model.rnd_c(gsic_model.cmul(row[0], gsic_model.conj(lower[1][0])), 14)
+            near_full = gsic_model.r0_full(words, third, second)
+            row.append(gsic_model.sat_c((near_full[0] - term[0], near_full[1] - term[1]), 18))
+            if not -131072 < row[1][0] < -32768:
+                continue
+            taken = sum(gsic_model.rnd(gsic_model.cmul(row[m], gsic_model.conj(lower[2][m]))[0], 14)
+                        for m in range(2))
+            third_diagonal = int(rng.integers(24, 48)) + taken - loading[third]
+            if not 1 <= third_diagonal <= 32767:
+                continue
+            set_r0(words, third, third, (third_diagonal, 0))
+            found = trio_values(rng, words, trio, loading, lower, shift)
+            if found:
+                break
+        symbol["r0"], symbol["r1"] = words, lags
+        symbol["y"] = list(symbol["y"])
+        for user, value in zip(trio, found):
+            symbol["y"][user] = value
+
+
 # input streams
 
 def ds_beat(data, last, user):
@@ -417,6 +519,11 @@ def config_change():
     tied.gate = tied.final = True
     tie_pivots(tied, np.random.default_rng(19))
     slots.append(tied)
+    # and a burst of its own in which an L entry of group 0 is scaled from a negative top Booth digit
+    digit = build_slots(25, [12], [209], [(3, 6, 1)], spread_db=1.0)[0]
+    digit.gate = digit.final = True
+    top_digit_pivots(digit, np.random.default_rng(26))
+    slots.append(digit)
     write_case("config", slots, {"slots": None})
 
 
